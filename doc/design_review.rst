@@ -1,0 +1,245 @@
+Geocronite-PIMC design review
+=============================
+
+The requirements and the plan were reviewed by working concrete cases
+through them step by step. Each row below is a case that failed.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 27 17 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A first clock budget put the channel's ``clk_core`` registers at
+       330 ps and its divided-clock registers at 400 ps. The lane dump into
+       ``acc_bank``, the canceller sum into the ``rx_path`` subtraction
+       register and ``coef_update`` into the canceller then saw 70 ps of skew
+       against the 60 ps limit.
+     - High
+     - All three channel subtrees are built to one target of 360 ps, within
+       20 ps of each other. The ``clk_core`` subtree carries a buffer delay
+       that matches the clock gate.
+     - Skew script on every cross-ratio flop pair, from the first clock tree
+       on, at SS and FF.
+     - Not yet run. Comes with the first full layout pass.
+   * - R2
+     - An ``s_axil_rdata`` register clocked at 540 ps arrives at
+       540 x 1.05 + 97 + 40 = 704 ps, but 1418 - 710 - 43 = 665 ps is
+       required (-38 ps). Top registers that feed the channels must sit at
+       520 ps or later, so one register cannot serve both.
+     - High
+     - The AXI4-Lite port registers sit on an early ``clk_half`` branch
+       (470 ps at most). Top registers facing the channels sit at 540 to
+       600 ps, and every read-back path has a staging register between the
+       two groups.
+     - Setup slack on the ``s_axil_*`` outputs at SS in sign-off, and the
+       insertion script's figures for each register group.
+     - Not yet run. Comes with the first full layout pass.
+   * - R3
+     - The 268 RX ports were wired straight to channel pins, with no buffer
+       at the top. RX input hold needs about 560 ps of padding for a 600 ps
+       capture insertion against the 150 ps minimum input delay, but a
+       channel budgeted from its own pins pads only about 300 ps.
+     - Medium
+     - A 10 um strip below the channel row holds the port buffers and hold
+       cells. The channel's budgets are moved to its pins by the trunk's
+       240 ps (RX input minimum -90 ps there), and delay cells are allowed
+       for hold repair.
+     - The top's electrical check, and hold slack on ``rx_in_*`` at FF in
+       flat timing across the hierarchy.
+     - Not yet run. Comes with the first full layout pass.
+   * - R4
+     - At an estimated 2.3 to 3.5 W/mm2 over the channels, point feeds on M9
+       from bumps 40 um apart drop 2.3 to 3.8% in the top, over a 2% share.
+       A channel fed along its M5 straps drops only about 0.2% of its 1%.
+     - Medium
+     - The 3% is split as 0.5% in each channel and 2.5% in the top. Each
+       bump feeds the strap segments under its 16 um pad.
+     - Static IR drop in sign-off at both levels with the workload's power,
+       and a first estimate from the first channel's workload power before
+       the outline is frozen.
+     - Not yet run. Comes with the first full layout pass.
+   * - R5
+     - An update from running sums, ``w(k+1) = w(k) + mu A(k)`` with
+       ``A(k) = A(k-1) + c(k)``, gives the error
+       ``e(k+1) = (2 - mu g) e(k) - e(k-1)``, whose roots lie on the unit
+       circle for ``0 < mu g < 4``. At ``mu g = 0.01`` the error swings at
+       full size every 63 windows and never decays.
+     - High
+     - ``coef_update`` takes each window's partial sums at the 24 tap lags
+       from the dump stream, before they are added into the macros. The
+       macros keep the long-term sums for read-back only.
+     - Testbench convergence run with a known PIM channel, in which the
+       residual power falls below a stated level and stays there, checked
+       against the reference model.
+     - Being written, not yet run.
+   * - R6
+     - At 40 lanes the residual of sample ``n`` reaches the lanes at core
+       edge ``4n + 20``, while the sign data of TX sample ``n`` enters at
+       ``4n + 18`` and that of ``n + 1`` at ``4n + 22``, halfway through the
+       sweep. A sign line of lags + 2 = 22 entries then lacks lags 21 and 22
+       for all 8 terms, which is 16 of the 160 correlations.
+     - Medium
+     - Each sign line holds lags + 4 samples plus one for every residual
+       register stage, and the specification gives the exact alignment.
+     - Testbench runs with a single-lag PIM path at the first lag (3) and at
+       the last (22), each of which must peak at its lag in the read-back.
+     - Being written, not yet run.
+   * - R7
+     - Over 512 samples a Gram diagonal entry reaches
+       512 x 2 x 2048^2 = 2^32 and a cross-correlation
+       512 x 2 x 2048 x 32768 = 2^36. Each stored I or Q part has 32 bits,
+       and the 768-word map has no room for wider words.
+     - High
+     - The MACs accumulate in 40-bit registers and store with fixed
+       arithmetic right shifts (2 bits for the Gram matrix, 6 for the
+       cross-correlations). The solution's scale and the reference model
+       carry both shifts.
+     - Testbench refinement of 512 full-scale samples against the reference
+       model.
+     - Being written, not yet run.
+   * - R8
+     - Shift was entered with the top's counter at 3 and ``div_sync`` high.
+       At the first core edge after scan exit the channel reloaded 1 while
+       the top went to 0, so the channel's ``clk_half`` fired on three
+       consecutive core edges (two 709 ps periods in a 1418 ps domain).
+     - Medium
+     - The counters and both ``div_sync`` registers are left out of the
+       chains. While ``scan_mode`` is high, ``div_sync`` is forced low and
+       the channel's reload is blocked. ``scan_mode`` changes only while
+       ``clk_core`` is stopped.
+     - Divider phase simulation on the RTL and on the final netlist, ending
+       shift with the counter at 3 and ``div_sync`` high.
+     - Not yet run. Comes with the first full layout pass.
+   * - R9
+     - A read is accepted on a ``clk_half`` edge while the master holds
+       RREADY low, and then ``rst_n`` asserts. RVALID clears, and a master
+       with a reset of its own waits for it forever.
+     - Medium
+     - ``rst_n`` also resets the AXI4-Lite interface, and the
+       *Geocronite-PIMC integration notes* require the master to be reset
+       with ``rst_n``. ``s_axil_aresetn`` alone clears only the handshake
+       state and keeps the configuration.
+     - Testbench reset runs that assert each reset alone in mid-traffic and
+       make an access in the first cycle after it ends.
+     - Being written, not yet run.
+   * - R10
+     - A phase toggle launched on ``clk_smp`` with a 1,844 ps budget can
+       reach the port up to 908 ps after the edge, past the next core edge
+       at 709 ps. A neighbor sampling it on ``clk_core`` is then one core
+       cycle off, depending on the corner.
+     - Low
+     - The divided clocks are forwarded as clocks (``clk_half_out`` and
+       ``clk_smp_out``), with generated clocks on the output ports.
+     - Sign-off's clock and constraint checks on the forwarded clocks, and
+       flat timing of the forwarded edges.
+     - Not yet run. Comes with the first full layout pass.
+   * - R11
+     - A chain hop from a ``clk_core`` flop at 480 ps to a ``clk_half`` flop
+       at 540 ps has -20 to -55 ps of hold slack in shift at SS with 5% OCV.
+       With the scan controls fixed by case analysis in the flow, the flow's
+       timer never sees the path, and the miss first shows at sign-off.
+     - Medium
+     - The flow's constraints leave ``scan_en`` and ``scan_mode`` free, so
+       shift paths get hold repair. Chains stay within one clock's
+       registers where they can.
+     - Shift-mode hold slack at SS and FF in sign-off, and the scan shift
+       simulation through every chain on the final netlist.
+     - Not yet run. Comes with the first full layout pass.
+   * - R12
+     - The RX decimator and TX source take their clock from ``clk_smp_out``,
+       and ``rst_n`` asserts in mid-traffic. With both gates held open in
+       reset, ``clk_smp_out`` pulses on every core edge, so its period falls
+       from 2,836.8 ps to 709.2 ps and neighbors that are not reset run at
+       four times their rated clock. Timing sees only the generated clocks,
+       and zero-delay simulation has no setup check, so both pass.
+     - High
+     - The divided and forwarded clocks stop low while ``rst_n`` is asserted
+       and restart with full periods. The internal reset is held 16 core
+       cycles after the restart, so every divided domain sees at least two
+       edges of its own clock (specification, Clocking).
+     - Testbench reset runs, with a check that no period of ``clk_half_out``
+       or ``clk_smp_out`` is shorter than nominal, and the divider phase
+       simulation after reset.
+     - Being written, not yet run.
+   * - R13
+     - ``tx_in_tvalid[2]`` is low for one ``clk_smp`` cycle. A usual stream
+       join drops ``tready`` on the other three TX paths until path 2 is
+       valid. RX cannot stall, so from then on TX sample ``k`` enters one
+       slot after RX sample ``k`` and every tap and correlation lag is off
+       by one. The sustained workload keeps every input valid and passes
+       either way.
+     - High
+     - ``tx_in_tready`` and ``rx_in_tready`` stay high outside reset, delay
+       lines and window counters advance in every slot, and a missing
+       sample counts as zero (specification, Sample index and lag).
+     - Testbench gap run with single-cycle ``tvalid`` gaps on each TX and
+       RX stream, checked against the reference model.
+     - Being written, not yet run.
+   * - R14
+     - Software reads a correlation sum during a dump, which holds each
+       macro's read port for up to 54 ``clk_half`` cycles at 40 lanes.
+       ``s_axil_aresetn`` pulses and clears only the handshake, so the
+       request in the channel survives. The old response then completes a
+       read of another address issued in the first cycle after reset, and
+       every later read takes its predecessor's data.
+     - Medium
+     - ``s_axil_aresetn`` drops any channel read-back in flight.
+       ``s_axil_arready`` stays low until the stale response has returned
+       and been discarded (specification, Resets).
+     - Testbench reset run that pulses ``s_axil_aresetn`` during a dump with
+       a read-back outstanding, then reads another address in the first
+       cycle after release.
+     - Being written, not yet run.
+   * - R15
+     - TX path 3 is muted while 512 samples are captured, so every Gram row
+       and diagonal entry of a product containing it is 0. A very weak path
+       gives the same after the 2-bit shift. Gauss-Seidel divides 0 by 0, a
+       divider commonly returns a saturated value, and all four channels
+       load it. When TX 3 resumes, the canceller adds a large false signal
+       to every RX stream.
+     - High
+     - An unknown whose stored diagonal ``Re(G[i][i])`` is below 1024 is
+       skipped and loaded as 0, and the sticky ``diag_skip`` flag is set
+       (specification, Least-squares refinement).
+     - Testbench muted-path run that mutes TX 3 during capture, refines and
+       resumes it, checking the coefficients and ``diag_skip`` against the
+       reference model.
+     - Being written, not yet run.
+   * - R16
+     - A channel with zero coefficients tracks, and a window covers samples
+       0 to 63. A refinement loads the 24 coefficients one per ``clk_half``
+       cycle during samples 40 to 51, so the canceller mixes old and new
+       taps. The update after sample 63 rests on 40 samples taken with zero
+       coefficients. At a step that corrects half the error per window this
+       adds about 0.5 x 40/64 = 31% to correct values, and cancellation
+       falls to about 10 dB. The plan named no winner when a load and an
+       update meet on one coefficient.
+     - Medium
+     - Loads go to a shadow set, which is switched in all at once at a slot
+       boundary. A window that spans the switch is not used for an update,
+       so the load wins (specification, Coefficient load).
+     - Testbench load-during-tracking run that loads in mid-window and
+       checks every tap and the residual against the reference model.
+     - Being written, not yet run.
+   * - R17
+     - Each long-term sum has 32-bit I and Q parts. A full-scale correlated
+       residual adds 2^22 per 64-sample dump and reaches 2^31 after 512
+       dumps (32,768 samples or 93 us), and at a tenth of that correlation
+       after 0.93 ms. A plain adder wraps, and software reads a large sum of
+       the wrong sign with no warning.
+     - Medium
+     - Long-term sums saturate I and Q separately at 32 bits and set a
+       sticky overflow flag in the channel, which the clear command resets
+       (specification, Correlation windows).
+     - Testbench saturation run beyond 512 full-scale dumps, checking the
+       saturated sums, the flag and its clear.
+     - Being written, not yet run.
