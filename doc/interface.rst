@@ -125,6 +125,13 @@ SLVERR changes nothing. A read that returns SLVERR returns 0.
 The slave accepts one read and one write at a time. ``s_axil_arready`` and
 ``s_axil_awready`` are low while a response of the same kind is pending.
 
+After ``s_axil_aresetn`` rises, ``s_axil_arready`` stays low until a channel
+read-back that was in flight has returned and been discarded. A write whose
+address and data were both accepted before the reset takes effect, and only
+its response is dropped. A write of which only the address or only the data
+was accepted is dropped, and so is the held I part of a coefficient-store
+write.
+
 Register map
 ------------
 
@@ -143,7 +150,7 @@ Offset     Name          Acc   Fields
 0x0020     ``CH_STAT0``  RO    ``status`` of channel 0 (0x0024, 0x0028, 0x002C: 1 to 3)
 0x1000     ``COEF``      RW    coefficient store: channel ``c``, tap ``i`` at
                                ``0x1000 + 8(24c + i)``, I at +0, Q at +4
-0x2000     ``SUMS``      RO    channel ``c`` word ``v`` at ``0x2000 + 0x800c + 8v``, I at +0, Q at +4
+0x2000     ``SUMS``      RO    channel ``c`` word ``v`` at ``0x2000 + 0x800 c + 8v``, I at +0, Q at +4
 0x4000     ``CAPTURE``   RO    sample ``m``, path ``p`` at ``0x4000 + 4(8m + p)``;
                                ``p`` 0 to 3 TX, 4 to 7 RX
 0x8000     ``REFINE``    RO    refinement memory word ``w`` at ``0x8000 + 8w``, I at +0, Q at +4
@@ -174,5 +181,12 @@ Forwarded clocks
 
 ``clk_half_out`` and ``clk_smp_out`` are the top's divided clocks after a
 buffer. They stop low while the block is in reset and restart with full
-periods. Their rising edges are the ones at which the AXI4-Lite and stream
-ports are timed.
+periods. Each high pulse lasts one ``clk_core`` high phase, so only their
+rising edges are used. Their rising edges are the ones at which the AXI4-Lite
+and stream ports are timed. In shift mode they carry ``scan_clk``.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``. ``clk_core`` must run
+while ``rst_n`` is low.

@@ -274,8 +274,9 @@ Reset behaviour of the dividers:
 In shift mode (``scan_mode`` high) both gates pass ``scan_clk``, the counters
 hold their values, ``div_sync`` is forced low and a channel does not reload.
 The counters and both ``div_sync`` registers are not in a scan chain.
-``scan_mode`` changes only while ``clk_core`` is stopped, so all five
-counters resume on the same edge.
+``scan_mode`` changes only while ``clk_core`` and ``scan_clk`` are both
+stopped low, so the clock mux does not glitch and all five counters resume on
+the same edge.
 
 Resets
 ------
@@ -294,6 +295,11 @@ Reset               Domain           Clears
 ==================  ===============  =================================================
 
 A port refuses transfers (ready low) while the logic behind it is in reset.
+After ``rst_n``, ``tx_in_tready`` and all four ``rx_in_tready`` rise
+together, in the first ``clk_smp`` cycle in which the top and every channel
+are out of reset. That cycle is slot 0. The top holds its own ``clk_smp``
+domain in reset until then, because its sequence and the channels' are both
+fixed.
 The capture buffer and the refinement memory are not cleared by any reset.
 Registers outside the reset synchronizers use synchronous reset, because no
 scan flip-flop of the kit has an asynchronous reset.
