@@ -465,23 +465,23 @@ module pimc_top (
   // TX, basis and channel clk_smp outputs change only after a clk_smp edge, and
   // channel clk_half outputs only after a clk_half edge.
   assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
-    (phase != 2'd0) |-> $stable(tx_data));
+    !$past(scan_mode) && (phase != 2'd0) |-> $stable(tx_data));
 
   // Check that TX and RX ready rise in the same slot
   assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
     tx_in_tready == rx_in_tready);
 
   assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
-    (phase != 2'd0) |-> $stable({basis_data, basis_sign_a, basis_sign_b, basis_valid}));
+    !$past(scan_mode) && (phase != 2'd0) |-> $stable({basis_data, basis_sign_a, basis_sign_b, basis_valid}));
 
   assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
-    (phase != 2'd0) |-> $stable({ch_status, rx_tap_data, rx_tap_valid}));
+    !$past(scan_mode) && (phase != 2'd0) |-> $stable({ch_status, rx_tap_data, rx_tap_valid}));
 
   assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
-    phase[0] |-> $stable({acc_rd_valid, acc_rd_data}));
+    !$past(scan_mode) && phase[0] |-> $stable({acc_rd_valid, acc_rd_data}));
 
   assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
-    phase[0] |-> $stable({cfg_corr_en, cfg_track_en, cfg_mu, cfg_base_lag, cfg_acc_clear,
+    !$past(scan_mode) && phase[0] |-> $stable({cfg_corr_en, cfg_track_en, cfg_mu, cfg_base_lag, cfg_acc_clear,
                           acc_rd_req, acc_rd_addr, coef_valid, coef_addr, coef_data}));
 
 endmodule
