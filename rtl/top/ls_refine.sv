@@ -477,9 +477,21 @@ module ls_refine #(
     end
   end
 
+  // Name the term of one stream
+  function automatic logic [2:0] term_select(input logic [1:0] stream);
+    case (stream)
+      2'd1:    term_select = stream_term[1];
+      2'd2:    term_select = stream_term[2];
+      default: term_select = stream_term[0];
+    endcase
+  endfunction
+
   // Read the TX sample of the stream's term at this step
   assign issue = pass_phase && (pass_state == PASS_ISSUE);
-  assign issue_term = stream_term[issue_stream];
+  always_comb begin
+    issue_term = term_select(issue_stream);
+  end
+
   assign issue_sample = {1'b0, step} - 10'd3 - {5'd0, lag[issue_term]};
   assign issue_zero = issue_sample[9];
 
@@ -590,6 +602,19 @@ module ls_refine #(
 
   assign rx_word = rx_parity[2] ? cap_rd_data[511:384] : cap_rd_data[383:256];
 
+  // Pick one tap of one stream
+  function automatic logic [23:0] tap_select(input logic [1:0] stream, input logic [1:0] position);
+    logic [23:0] candidates [9];
+    logic [3:0]  index;
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        candidates[3*s + k] = tap[s][k];
+      end
+    end
+    index = 4'(3 * stream) + 4'(position);
+    tap_select = (index < 4'd9) ? candidates[index] : 24'd0;
+  endfunction
+
   // Feed both MACs from the taps, or from the column reads while solving
   always_comb begin
     for (int q = 0; q < 2; q++) begin
@@ -598,11 +623,11 @@ module ls_refine #(
       logic [23:0] b_term;
       logic [31:0] rx_sample;
       entry = slot_entry(triangle, group_pass, {slot_phase, 1'(q)}, diagonal_stream);
-      a_term = tap[entry.stream_a][entry.tap_a];
-      b_term = tap[entry.stream_b][entry.tap_b];
+      a_term = tap_select(entry.stream_a, entry.tap_a);
+      b_term = tap_select(entry.stream_b, entry.tap_b);
       rx_sample = rx_word[32*cross_channel[q] +: 32];
       if (phase == PHASE_CROSS) begin
-        b_term = tap[0][cross_tap[q]];
+        b_term = tap_select(2'd0, cross_tap[q]);
         mac_a_real[q] = {rx_sample[15], rx_sample[15:0]};
         mac_a_imag[q] = {rx_sample[31], rx_sample[31:16]};
         mac_load[q] = slot_active;
@@ -684,8 +709,8 @@ module ls_refine #(
     drain_mirror = drain_index[0];
     drain_tap_a = {1'b0, drain_slot.tap_a} + {1'b0, snapshot};
     drain_tap_b = {1'b0, drain_slot.tap_b} + {1'b0, snapshot};
-    drain_row = 5'(3 * stream_term[drain_slot.stream_a]) + 5'(drain_tap_a);
-    drain_column = 5'(3 * stream_term[drain_slot.stream_b]) + 5'(drain_tap_b);
+    drain_row = 5'(3 * term_select(drain_slot.stream_a)) + 5'(drain_tap_a);
+    drain_column = 5'(3 * term_select(drain_slot.stream_b)) + 5'(drain_tap_b);
     if (phase == PHASE_CROSS) begin
       drain_mac = drain_index[0];
       mac_read_slot = '0;

@@ -109,8 +109,12 @@ module refine_mac #(
         accumulator_imag[s] <= '0;
       end
     end else if (product_valid && (product_operation == OP_CORRELATE)) begin
-      accumulator_real[product_slot] <= accumulator_real[product_slot] + 40'(product_p);
-      accumulator_imag[product_slot] <= accumulator_imag[product_slot] + 40'(product_q);
+      for (int s = 0; s < 3; s++) begin
+        if (product_slot == 2'(s)) begin
+          accumulator_real[s] <= accumulator_real[s] + 40'(product_p);
+          accumulator_imag[s] <= accumulator_imag[s] + 40'(product_q);
+        end
+      end
     end
     if (product_valid && (product_operation == OP_LOAD)) begin
       sum <= contribution;
@@ -119,8 +123,23 @@ module refine_mac #(
     end
   end
 
-  assign read_real = accumulator_real[read_slot];
-  assign read_imag = accumulator_imag[read_slot];
+  // Read out one slot for the drain
+  always_comb begin
+    case (read_slot)
+      2'd1: begin
+        read_real = accumulator_real[1];
+        read_imag = accumulator_imag[1];
+      end
+      2'd2: begin
+        read_real = accumulator_real[2];
+        read_imag = accumulator_imag[2];
+      end
+      default: begin
+        read_real = accumulator_real[0];
+        read_imag = accumulator_imag[0];
+      end
+    endcase
+  end
   assign busy = operand_valid || product_valid;
 
 endmodule
