@@ -26,9 +26,7 @@ module basis_bcast (
     basis_sign_b <= sign;
   end
 
-  // Mark every slot valid once out of reset
-  always_ff @(posedge clk_smp) begin
-    basis_valid <= rst_smp_n;
-  end
+  // Mark every slot valid from slot 0, the first slot out of reset
+  assign basis_valid = rst_smp_n;
 
 endmodule
