@@ -287,6 +287,7 @@ module ls_refine #(
   load_tag_t    load_tag [1:2];
   logic         load_finished;
   logic [63:0]  load_word;
+  logic [63:0]  coef_word;
 
   logic [2:0]   ref_request_ce;
   logic         ref_request_we;
@@ -885,9 +886,12 @@ module ls_refine #(
   always_ff @(posedge clk_half) begin
     if (load_tag[2].valid) begin
       coef_addr <= load_tag[2].tap;
-      coef_data <= {4{load_word}};
+      coef_word <= load_word;
     end
   end
+
+  // Drive every channel with the word, which only the addressed channel takes
+  assign coef_data = {4{coef_word}};
 
   // Register every memory request
   always_ff @(posedge clk_half) begin
