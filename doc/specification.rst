@@ -139,7 +139,8 @@ For every term ``t`` and lag index ``j`` the window's partial sum is
 ``P[t][j] = sum over the window's slots n of r[n] * conj(csgn(b_t[n - 3 - j]))``
 
 Each product component is a sum of two residual components with signs, so it
-fits 17 bits, and a window sum fits 23 bits.
+fits 18 bits (``r = -32768 - j32768`` against ``csgn = -1 - j`` gives
+``+65536``), and a window sum fits 24 bits.
 
 Sum ``(t, j)`` has the word index ``v = t L + j`` (0 to ``8L - 1``). After a
 counted window, every partial sum is added to the long-term sum of its word in
@@ -154,6 +155,7 @@ Coefficient update
 
 When ``track_en`` is set, the coefficients follow the correlations. After
 window ``w`` ends, for every tap ``i`` with lag index ``j = base[t] + k``
+(whether or not ``corr_en`` is set)
 
 ``c[i] = sat(c[i] + rnd(P[t][j], mu), 24)``
 
