@@ -1,0 +1,86 @@
+// Basis delay line
+module basis_delay #(
+  parameter int LAGS = 20
+) (
+  input  logic               clk_core,
+  input  logic               clk_smp,
+  input  logic               smp_rst_n,
+  input  logic [1:0]         phase,
+  input  logic [191:0]       basis_data,
+  input  logic               basis_valid,
+  input  logic [39:0]        cfg_base_lag,
+  output logic [23:0][23:0]  taps
+);
+
+  localparam int LAST_BASE = LAGS - 3;
+
+  logic               capture_enable;
+  logic [7:0][23:0]   capture;
+
+  // Capture the broadcast two core cycles after its launch
+  always_ff @(posedge clk_core) begin
+    capture_enable <= (phase == 2'd0);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (capture_enable) begin
+      capture <= basis_valid ? basis_data : 192'd0;
+    end
+  end
+
+  // Build one line per term
+  // A term's samples enter at LAGS - 3 - base, so its three taps always sit at the end of its
+  // line and the canceller reads them from registers, without a lag multiplexer.
+  for (genvar t = 0; t < 8; t++) begin : g_term
+    logic [4:0]                 base;
+    logic [4:0]                 entry;
+    logic [LAST_BASE-1:0][23:0] line;
+    logic [LAST_BASE-1:0]       filled;
+    logic [2:0][23:0]           tap_line;
+    logic                       entry_filled;
+    logic [23:0]                entry_data;
+
+    // Clamp the base lag index
+    assign base  = (cfg_base_lag[5*t +: 5] > 5'(LAST_BASE)) ? 5'(LAST_BASE) : cfg_base_lag[5*t +: 5];
+    assign entry = 5'(LAST_BASE) - base;
+
+    // Shift the line, inserting at the entry point
+    always_ff @(posedge clk_smp) begin
+      line[0] <= capture[t];
+      for (int p = 1; p < LAST_BASE; p++) begin
+        line[p] <= (entry == 5'(p)) ? capture[t] : line[p-1];
+      end
+    end
+
+    // Mark entries written since reset
+    always_ff @(posedge clk_smp) begin
+      if (!smp_rst_n) begin
+        filled <= '0;
+      end else begin
+        filled[0] <= 1'b1;
+        for (int p = 1; p < LAST_BASE; p++) begin
+          filled[p] <= (entry == 5'(p)) ? 1'b1 : filled[p-1];
+        end
+      end
+    end
+
+    // Load the tap registers, zero for entries older than the reset
+    assign entry_filled = (entry == 5'(LAST_BASE)) ? 1'b1 : filled[LAST_BASE-1];
+    assign entry_data   = (entry == 5'(LAST_BASE)) ? capture[t] : line[LAST_BASE-1];
+
+    always_ff @(posedge clk_smp) begin
+      if (!smp_rst_n) begin
+        tap_line <= '0;
+      end else begin
+        tap_line[0] <= entry_filled ? entry_data : 24'd0;
+        tap_line[1] <= tap_line[0];
+        tap_line[2] <= tap_line[1];
+      end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_tap
+      assign taps[3*t+k] = tap_line[k];
+    end
+  end
+
+endmodule

@@ -1,0 +1,97 @@
+// Channel clock generator
+module channel_clock_gen (
+  input  logic       clk_core,
+  input  logic       rst_core_n,
+  input  logic       div_sync,
+  input  logic       scan_mode,
+  output logic       clk_half,
+  output logic       clk_smp,
+  output logic [1:0] phase,
+  output logic       half_rst_n,
+  output logic       smp_rst_n,
+  output logic       divided_release
+);
+
+  logic       gates_open;
+  logic [3:0] reset_age;
+  logic [3:0] release_count;
+  logic       release_done;
+  logic       half_enable;
+  logic       smp_enable;
+
+  // Follow the top's phase counter
+  always_ff @(posedge clk_core) begin
+    if (!scan_mode) begin
+      if (div_sync) begin
+        phase <= 2'd0;
+      end else begin
+        phase <= phase + 2'd1;
+      end
+    end
+  end
+
+  // Count core cycles into a reset
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) begin
+      reset_age <= 4'b0000;
+    end else begin
+      reset_age <= {reset_age[2:0], 1'b1};
+    end
+  end
+
+  // Open the gates at the first div_sync after reset
+  // The gates close only four core cycles into a reset, so that both divided domains capture it
+  // and no port keeps a stale ready or valid while the clocks are stopped.
+  always_ff @(posedge clk_core) begin
+    if (!scan_mode) begin
+      if (!rst_core_n) begin
+        if (reset_age[3]) begin
+          gates_open <= 1'b0;
+        end
+      end else if (div_sync) begin
+        gates_open <= 1'b1;
+      end
+    end
+  end
+
+  // Hold the divided domains 16 core cycles after the gates start
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      release_count <= 4'd0;
+      release_done  <= 1'b0;
+    end else if (gates_open && !release_done) begin
+      release_count <= release_count + 4'd1;
+      release_done  <= (release_count == 4'd15);
+    end
+  end
+
+  assign divided_release = release_done & rst_core_n;
+
+  // Release each divided domain on its own edge
+  always_ff @(posedge clk_half) begin
+    half_rst_n <= divided_release;
+  end
+
+  always_ff @(posedge clk_smp) begin
+    smp_rst_n <= divided_release;
+  end
+
+  // Gate the divided clocks
+  assign half_enable = gates_open & phase[0];
+  assign smp_enable  = gates_open & (phase == 2'd3);
+
+  clock_gate u_half_gate (
+    .clk         (clk_core),
+    .enable      (half_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_half)
+  );
+
+  clock_gate u_smp_gate (
+    .clk         (clk_core),
+    .enable      (smp_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_smp)
+  );
+
+endmodule

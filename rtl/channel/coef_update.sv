@@ -1,0 +1,275 @@
+// Coefficient update and load
+module coef_update #(
+  parameter int LANES      = 40,
+  parameter int PART_WIDTH = 23
+) (
+  input  logic                         clk_half,
+  input  logic                         half_rst_n,
+  input  logic [1:0]                   phase,
+  input  logic [5:0]                   slot_count,
+  input  logic                         window_valid,
+  input  logic                         window_tracked,
+  input  logic [2:0][2*PART_WIDTH-1:0] dump_words,
+  input  logic [3:0]                   cfg_mu,
+  input  logic [39:0]                  cfg_base_lag,
+  input  logic                         coef_valid,
+  input  logic [4:0]                   coef_addr,
+  input  logic [63:0]                  coef_data,
+  input  logic [23:0][47:0]            active_set,
+  input  logic                         flag_clear,
+  input  logic [4:0]                   coef_index,
+  output logic [47:0]                  coef_word,
+  output logic                         coef_busy,
+  output logic [23:0][47:0]            shadow_set,
+  output logic [23:0][47:0]            pending_set,
+  output logic                         switch_load,
+  output logic                         switch_update,
+  output logic                         coef_sat_flag
+);
+
+  localparam int LAGS      = LANES / 2;
+  localparam int WORDS     = 8 * LAGS;
+  localparam int ADDRESSES = (WORDS + 2) / 3;
+  localparam int LAST_BASE = LAGS - 3;
+  localparam int W         = PART_WIDTH;
+  localparam int DEPTH     = 8;
+
+  logic                    slot_edge;
+  logic                    drain_start;
+  logic                    verdict;
+  logic                    seen_current;
+  logic                    seen_previous;
+  logic                    update_valid;
+  logic                    drain_active;
+  logic [5:0]              drain_address;
+  logic [7:0][7:0]         tap_start;
+  logic [2:0][3:0]         term_pointer;
+  logic [2:0]              match;
+  logic [2:0][2:0]         rank;
+  logic [2:0]              push_count;
+  logic [DEPTH-1:0][2*W-1:0] queue;
+  logic [2:0]              write_pointer;
+  logic [2:0]              read_pointer;
+  logic [3:0]              fill;
+  logic                    pop;
+  logic                    stage_valid;
+  logic [4:0]              stage_index;
+  logic [4:0]              pop_index;
+  logic [1:0][23:0]        stage_rounded;
+  logic [1:0][23:0]        rounded;
+  logic [1:0][23:0]        updated;
+  logic [1:0]              clipped;
+  logic [4:0]              done_count;
+  logic                    sat_seen;
+  logic [4:0]              coef_select;
+
+  // A half-rate edge that is also a slot edge
+  assign slot_edge = (phase == 2'd3);
+
+  // Write the shadow set; address 23 requests the switch
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      shadow_set  <= '0;
+      switch_load <= 1'b0;
+    end else begin
+      if (coef_valid && coef_addr < 5'd24) begin
+        shadow_set[coef_addr] <= {coef_data[55:32], coef_data[23:0]};
+      end
+      if (coef_valid && coef_addr == 5'd23) begin
+        switch_load <= 1'b1;
+      end else if (slot_edge) begin
+        switch_load <= 1'b0;
+      end
+    end
+  end
+
+  // Note loads per window of estimated samples
+  // The set switched in at the start of slot s is first used for sample s - 2, so a window of
+  // estimates turns over at the slot edge that leaves slot_count 1.
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      seen_current  <= 1'b0;
+      seen_previous <= 1'b0;
+    end else if (slot_edge) begin
+      if (slot_count == 6'd1) begin
+        seen_previous <= seen_current;
+        seen_current  <= switch_load;
+      end else begin
+        seen_current <= seen_current | switch_load;
+      end
+    end
+  end
+
+  // Decide at the dump whether the window drives an update
+  assign drain_start = window_valid & (slot_count == 6'd5) & slot_edge;
+  assign verdict     = window_tracked & ~seen_previous & ~seen_current & ~switch_load;
+
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      update_valid  <= 1'b0;
+      switch_update <= 1'b0;
+      coef_sat_flag <= 1'b0;
+    end else begin
+      switch_update <= update_valid & (done_count == 5'd24) & (slot_count == 6'd49) & (phase == 2'd1);
+      if (drain_start) begin
+        update_valid <= verdict;
+      end else if (slot_edge && (switch_load || slot_count == 6'd49)) begin
+        update_valid <= 1'b0;
+      end
+      if (flag_clear) begin
+        coef_sat_flag <= 1'b0;
+      end else if (slot_edge && switch_update && !switch_load && sat_seen) begin
+        coef_sat_flag <= 1'b1;
+      end
+    end
+  end
+
+  // Find the first word of each term's taps
+  for (genvar t = 0; t < 8; t++) begin : g_start
+    logic [4:0] base;
+
+    assign base         = (cfg_base_lag[5*t +: 5] > 5'(LAST_BASE)) ? 5'(LAST_BASE) : cfg_base_lag[5*t +: 5];
+    assign tap_start[t] = 8'(t * LAGS) + 8'(base);
+  end
+
+  // Walk the dump stream
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      drain_active  <= 1'b0;
+      drain_address <= 6'd0;
+    end else if (drain_start) begin
+      drain_active  <= verdict;
+      drain_address <= 6'd0;
+    end else if (drain_active) begin
+      drain_address <= drain_address + 6'd1;
+      if (drain_address == 6'(ADDRESSES - 1)) begin
+        drain_active <= 1'b0;
+      end
+    end
+  end
+
+  // Pick out the tap words; each macro's stream meets every term once
+  for (genvar m = 0; m < 3; m++) begin : g_match
+    logic [7:0] word;
+    logic [7:0] first;
+    logic [7:0] offset;
+
+    assign word     = 8'(3 * drain_address) + 8'(m);
+    assign first    = tap_start[term_pointer[m][2:0]];
+    assign offset   = word - first;
+    assign match[m] = drain_active & ~term_pointer[m][3] & (word >= first) & (offset < 8'd3);
+
+    always_ff @(posedge clk_half) begin
+      if (drain_start) begin
+        term_pointer[m] <= 4'd0;
+      end else if (match[m]) begin
+        term_pointer[m] <= term_pointer[m] + 4'd1;
+      end
+    end
+  end
+
+  // Queue the tap words in tap order
+  assign rank[0]    = 3'd0;
+  assign rank[1]    = {2'd0, match[0]};
+  assign rank[2]    = {2'd0, match[0]} + {2'd0, match[1]};
+  assign push_count = rank[2] + {2'd0, match[2]};
+  assign pop        = (fill != 4'd0);
+
+  always_ff @(posedge clk_half) begin
+    for (int m = 0; m < 3; m++) begin
+      if (match[m]) begin
+        queue[write_pointer + rank[m]] <= dump_words[m];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n || drain_start) begin
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
+      fill          <= 4'd0;
+    end else begin
+      write_pointer <= write_pointer + push_count;
+      read_pointer  <= read_pointer + {2'd0, pop};
+      fill          <= fill + {1'b0, push_count} - {3'd0, pop};
+    end
+  end
+
+  // Round the partial sums by the step shift
+  for (genvar c = 0; c < 2; c++) begin : g_round
+    logic [23:0] extended;
+    logic [23:0] half_step;
+    logic [23:0] biased;
+
+    assign extended   = 24'(signed'(queue[read_pointer][W*c +: W]));
+    assign half_step  = (cfg_mu == 4'd0) ? 24'd0 : (24'd1 << (cfg_mu - 4'd1));
+    assign biased     = extended + half_step;
+    assign rounded[c] = 24'(signed'(biased) >>> cfg_mu);
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n || drain_start) begin
+      stage_valid <= 1'b0;
+      pop_index   <= 5'd0;
+    end else begin
+      stage_valid <= pop;
+      if (pop) begin
+        pop_index <= pop_index + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (pop) begin
+      stage_index   <= pop_index;
+      stage_rounded <= rounded;
+    end
+  end
+
+  // Add to the coefficient in force and saturate
+  assign coef_select = stage_valid ? stage_index : coef_index;
+
+  always_comb begin
+    coef_word = 48'd0;
+    for (int i = 0; i < 24; i++) begin
+      if (coef_select == 5'(i)) begin
+        coef_word = active_set[i];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_add
+    logic [24:0] wide;
+
+    assign wide = {coef_word[24*c+23], coef_word[24*c +: 24]} + {stage_rounded[c][23], stage_rounded[c]};
+
+    always_comb begin
+      if (wide[24] != wide[23]) begin
+        updated[c] = {wide[24], {23{~wide[24]}}};
+        clipped[c] = 1'b1;
+      end else begin
+        updated[c] = wide[23:0];
+        clipped[c] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (stage_valid) begin
+      pending_set[stage_index] <= {updated[1], updated[0]};
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n || drain_start) begin
+      done_count <= 5'd0;
+      sat_seen   <= 1'b0;
+    end else if (stage_valid) begin
+      done_count <= done_count + 5'd1;
+      sat_seen   <= sat_seen | clipped[0] | clipped[1];
+    end
+  end
+
+  assign coef_busy = drain_active | pop | stage_valid;
+
+endmodule

@@ -1,0 +1,122 @@
+// Sign-data correlation array
+module sign_corr_array #(
+  parameter int LANES      = 40,
+  parameter int PART_WIDTH = 23
+) (
+  input  logic                         clk_core,
+  input  logic                         clk_half,
+  input  logic                         clk_smp,
+  input  logic                         smp_rst_n,
+  input  logic [1:0]                   phase,
+  input  logic [15:0]                  basis_sign_a,
+  input  logic [15:0]                  basis_sign_b,
+  input  logic                         basis_valid,
+  input  logic [31:0]                  residual,
+  input  logic [5:0]                   slot_count,
+  input  logic                         window_valid,
+  output logic [2:0][2*PART_WIDTH-1:0] dump_words
+);
+
+  localparam int LAGS        = LANES / 2;
+  localparam int WORDS       = 8 * LAGS;
+  localparam int GROUP_LANES = 4;
+  localparam int GROUPS      = (LAGS + GROUP_LANES - 1) / GROUP_LANES;
+  localparam int LINE        = LAGS + 4;
+  localparam int WORD_WIDTH  = 2 * PART_WIDTH;
+
+  logic                       capture_enable;
+  logic [1:0][7:0]            capture;
+  logic [1:0][LINE-1:0][7:0]  line;
+  logic [WORD_WIDTH-1:0]      shadow_words [WORDS];
+
+  // Capture the sign copies: A for terms 0 to 3, B for terms 4 to 7
+  always_ff @(posedge clk_core) begin
+    capture_enable <= (phase == 2'd0);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (capture_enable) begin
+      capture[0] <= basis_valid ? basis_sign_a[7:0] : 8'd0;
+      capture[1] <= basis_valid ? basis_sign_b[15:8] : 8'd0;
+    end
+  end
+
+  // Delay the signs once a slot
+  // The residual of sample n reaches the lanes in slot n + 6, when position p holds TX sample
+  // n + 1 - p, so lag index j is read at position j + 4.
+  always_ff @(posedge clk_smp) begin
+    if (!smp_rst_n) begin
+      line <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        line[h] <= {line[h][LINE-2:0], capture[h]};
+      end
+    end
+  end
+
+  // Build the west (h = 0) and east (h = 1) halves
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [31:0] residual_copy;
+      logic        start_copy;
+      logic [1:0]  term_copy;
+      logic        load_copy;
+
+      // Copy the residual and controls for four lanes
+      always_ff @(posedge clk_smp) begin
+        residual_copy <= residual;
+        start_copy    <= (slot_count == 6'd5);
+      end
+
+      always_ff @(posedge clk_core) begin
+        term_copy <= phase + 2'd1;
+      end
+
+      always_ff @(posedge clk_half) begin
+        load_copy <= window_valid & (slot_count == 6'd5) & (phase == 2'd1);
+      end
+
+      for (genvar l = 0; l < GROUP_LANES; l++) begin : g_lane
+        localparam int J = GROUP_LANES * g + l;
+
+        if (J < LAGS) begin : g_used
+          logic [3:0][WORD_WIDTH-1:0] chain_in;
+          logic [3:0][WORD_WIDTH-1:0] shadow;
+
+          // Link each word to word v + 3 of the same macro
+          for (genvar k = 0; k < 4; k++) begin : g_word
+            localparam int V = (4 * h + k) * LAGS + J;
+
+            if (V + 3 < WORDS) begin : g_link
+              assign chain_in[k] = shadow_words[V+3];
+            end else begin : g_head
+              assign chain_in[k] = '0;
+            end
+
+            assign shadow_words[V] = shadow[k];
+          end
+
+          corr_lane #(
+            .PART_WIDTH (PART_WIDTH)
+          ) u_lane (
+            .clk_core (clk_core),
+            .clk_half (clk_half),
+            .residual (residual_copy),
+            .signs    (line[h][J+4]),
+            .term     (term_copy),
+            .start    (start_copy),
+            .load     (load_copy),
+            .chain_in (chain_in),
+            .shadow   (shadow)
+          );
+        end
+      end
+    end
+  end
+
+  // Drain words 0, 1 and 2 of the chains, one address per half-rate cycle
+  for (genvar m = 0; m < 3; m++) begin : g_tail
+    assign dump_words[m] = shadow_words[m];
+  end
+
+endmodule
