@@ -1,0 +1,102 @@
+# Geocronite-PIMC build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIBRARY_DIR = $(PLATFORM_DIR)/lib/NLDM
+export PLATFORM_DIR
+
+CHANNEL = $(BUILD)/pimc_channel
+TOP = $(BUILD)/pimc_top
+CHANNEL_VIEWS = $(CHANNEL)/views
+export FLOW_CHANNEL_VIEWS = $(CHANNEL_VIEWS)
+
+# Sources
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+CHANNEL_RTL = $(sort $(wildcard rtl/channel/*.sv))
+TOP_RTL = $(sort $(wildcard rtl/top/*.sv))
+RTL_pimc_channel = $(COMMON_RTL) $(CHANNEL_RTL)
+RTL_pimc_top = $(COMMON_RTL) $(CHANNEL_RTL) $(TOP_RTL)
+
+# Slow corner for synthesis, standard cells first, then the macros
+CELL_LIBS_SS = $(foreach flavour,RVT LVT SLVT,$(wildcard $(LIBRARY_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))
+MACROS_pimc_channel = fakeregfile_64x64
+MACROS_pimc_top = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+BLACKBOX_pimc_top = pimc_channel
+
+# Cells that synthesis never picks: flops without a scan twin, scan cells and gates, crowding sizes
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+.PHONY: all channel top synth-channel synth-top floorplan-channel floorplan-top place-channel place-top \
+  views-channel early-channel early-top check-floorplan check-floorplan-channel check-floorplan-top \
+  clean-channel clean-top
+
+all: channel top
+channel: place-channel
+top: place-top
+
+synth-channel: $(CHANNEL)/1_synth.v
+synth-top: $(TOP)/1_synth.v
+floorplan-channel: $(CHANNEL)/2_floorplan.odb
+floorplan-top: $(TOP)/2_floorplan.odb
+place-channel: $(CHANNEL)/3_place.odb
+place-top: $(TOP)/3_place.odb
+
+# Synthesis
+$(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.flow.sdc constraints/%.func.sdc $$(RTL_$$*)
+	@mkdir -p $(@D)
+	env SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL_$*)" SYNTH_BLACKBOX="$(BLACKBOX_$*)" \
+	  SYNTH_LIBS="$(CELL_LIBS_SS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=constraints/$*.flow.sdc SYNTH_SDC_DIR=/opt/signoff \
+	  $(SYNTH) 2>&1 | tee $(@D)/1_synth.log
+	$(SYNTH_LOG_CHECK) $(@D)/1_synth.log
+
+# Layout stages, each saving its database
+FLOW_COMMON = flow/common/setup.tcl flow/$$*/setup.tcl constraints/$$*.flow.sdc constraints/$$*.func.sdc
+VIEWS_pimc_top = $(CHANNEL_VIEWS)/pimc_channel.lef $(CHANNEL_VIEWS)/pimc_channel_SS.lib
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/common/floorplan.tcl flow/common/scan.tcl \
+    flow/$$*/floorplan.tcl $(FLOW_COMMON) $$(VIEWS_$$*)
+	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/common/place.tcl flow/common/report.tcl $(FLOW_COMMON)
+	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/place.tcl 2>&1 | tee $(@D)/3_place.log
+
+# Channel views for the top, one corner a session; the slow one also writes the abstract
+views-channel: $(foreach corner,SS TT FF,$(CHANNEL_VIEWS)/pimc_channel_$(corner).lib)
+
+$(CHANNEL_VIEWS)/pimc_channel_%.lib: $(CHANNEL)/3_place.odb flow/common/views.tcl flow/common/setup.tcl \
+    flow/pimc_channel/setup.tcl constraints/pimc_channel.func.sdc
+	@mkdir -p $(@D)
+	env FLOW_LEVEL=pimc_channel FLOW_RESULTS=$(CHANNEL) FLOW_CORNER=$* $(PNR) flow/common/views.tcl 2>&1 \
+	  | tee $(CHANNEL)/4_views_$*.log
+
+$(CHANNEL_VIEWS)/pimc_channel.lef: $(CHANNEL_VIEWS)/pimc_channel_SS.lib
+
+# Floorplan and scan check of each placed level
+check-floorplan: check-floorplan-channel check-floorplan-top
+
+check-floorplan-channel: $(CHANNEL)/3_place.odb
+	env FLOW_LEVEL=pimc_channel CHECK_DB=$< $(PNR) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/3_place.odb
+	env FLOW_LEVEL=pimc_top CHECK_DB=$< $(PNR) scripts/check_floorplan.tcl
+
+# Early sign-off on the placed DEF
+early-channel: $(CHANNEL)/3_place.odb
+	signoff run -j 4 signoff/pimc_channel.toml --early $(CHANNEL)/3_place.def --out $(BUILD)/signoff_early_ch
+
+early-top: $(TOP)/3_place.odb views-channel
+	signoff run -j 4 signoff/pimc_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff_early_top
+
+clean-channel:
+	rm -rf $(CHANNEL)
+
+clean-top:
+	rm -rf $(TOP)

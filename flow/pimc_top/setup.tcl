@@ -1,0 +1,32 @@
+# pimc_top setup
+
+# Channel views from the placed channel
+set channel_views $::env(FLOW_CHANNEL_VIEWS)
+read_liberty $channel_views/pimc_channel_$corner.lib
+set block_lefs [list $channel_views/pimc_channel.lef]
+
+# Outline: channel row over a south strip, north band, all on the top's track and row grid
+set core_margin 1.08
+set south_strip 10.8
+set plain_channel 10.368
+set edge_margin 10.368
+set band_height 110.0
+
+# SRAMs in the east of the band along the north edge, pins facing west
+set sram_gap 15.12
+set macro_halo 2.16
+
+# Pins by edge, as fractions of the edge from its west or south end
+set pin_groups {
+  top  0.40 0.60 {rst_n scan_* clk_half_out clk_smp_out}
+  top  0.55 0.75 {s_axil_*}
+}
+
+# Keep the clock generator out of the scan chains: phase counter, div_sync and slot flag
+set scan_exclude {u_clock_gen.*}
+
+# Signal routing layers
+set signal_layers M2-M7
+
+# Placement
+set place_density 0.60
