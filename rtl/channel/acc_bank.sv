@@ -1,7 +1,7 @@
 // Correlation accumulator bank
 module acc_bank #(
   parameter int LANES      = 40,
-  parameter int PART_WIDTH = 23
+  parameter int PART_WIDTH = 24
 ) (
   input  logic                         clk_half,
   input  logic                         half_rst_n,

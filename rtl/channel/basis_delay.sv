@@ -40,9 +40,12 @@ module basis_delay #(
     logic                       entry_filled;
     logic [23:0]                entry_data;
 
-    // Clamp the base lag index
-    assign base  = (cfg_base_lag[5*t +: 5] > 5'(LAST_BASE)) ? 5'(LAST_BASE) : cfg_base_lag[5*t +: 5];
-    assign entry = 5'(LAST_BASE) - base;
+    // Clamp the base lag index and find the entry point
+    assign base = (cfg_base_lag[5*t +: 5] > 5'(LAST_BASE)) ? 5'(LAST_BASE) : cfg_base_lag[5*t +: 5];
+
+    always_ff @(posedge clk_smp) begin
+      entry <= 5'(LAST_BASE) - base;
+    end
 
     // Shift the line, inserting at the entry point
     always_ff @(posedge clk_smp) begin

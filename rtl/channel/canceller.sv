@@ -14,7 +14,8 @@ module canceller (
 );
 
   localparam int WIDTH      = 33;
-  localparam int STAGE_ROWS = 6;
+  localparam int STAGE_ROWS = 21;
+  localparam int LOOP_ROWS  = 6;
   localparam int TREE_ROWS  = 6 * 2 * 7;
 
   // The Booth rows leave out their sign extension. Each of the 48 products a component takes
@@ -23,15 +24,19 @@ module canceller (
   localparam longint START_VALUE = 512 - 48 * 64'h0555_0000;
   localparam logic [WIDTH-1:0] START_SUM = WIDTH'(START_VALUE);
 
-  logic [3:0]                              group_select;
+  logic [5:0][3:0]                         group_select;
   logic                                    start;
-  logic                                    hold;
+  logic [1:0][5:0][31:0]                   coefficient;
+  logic [1:0][5:0][1:0][5:0]               plus_one;
+  logic [1:0][5:0][1:0][5:0]               minus_one;
+  logic [1:0][5:0][1:0][5:0]               plus_two;
+  logic [1:0][5:0][1:0][5:0]               minus_two;
   logic [1:0][STAGE_ROWS-1:0][WIDTH-1:0]   stage_rows;
+  logic [1:0][LOOP_ROWS-1:0][WIDTH-1:0]    loop_input;
   logic [1:0][1:0][WIDTH-1:0]              accumulator;
   logic [1:0][WIDTH-1:0]                   total;
   logic [1:0][15:0]                        rounded;
   logic [31:0]                             estimate_next;
-  logic [31:0]                             result;
 
   // Switch the coefficients in force at a slot boundary
   // While the divided domain is in reset the shadow set is zero, so loading it clears the active set.
@@ -43,52 +48,84 @@ module canceller (
     end
   end
 
-  // Step through the four tap groups of a sample
+  // Step through the four tap groups of a sample, one select copy per tap
   always_ff @(posedge clk_core) begin
-    for (int c = 0; c < 4; c++) begin
-      group_select[c] <= (phase + 2'd1) == 2'(c);
+    for (int u = 0; u < 6; u++) begin
+      for (int c = 0; c < 4; c++) begin
+        group_select[u][c] <= (phase + 2'd1) == 2'(c);
+      end
     end
-    start <= (phase == 2'd0);
-    hold  <= (phase == 2'd3);
+    start <= (phase == 2'd2);
   end
 
-  // Form six complex products in carry-save form
+  // Select this cycle's six taps and recode their basis parts
+  for (genvar u = 0; u < 6; u++) begin : g_select
+    logic [23:0]     basis;
+    logic [31:0]     coefficient_next;
+    logic [1:0][5:0] digit_plus_one;
+    logic [1:0][5:0] digit_minus_one;
+    logic [1:0][5:0] digit_plus_two;
+    logic [1:0][5:0] digit_minus_two;
+
+    always_comb begin
+      basis            = 24'd0;
+      coefficient_next = 32'd0;
+      for (int c = 0; c < 4; c++) begin
+        if (group_select[u][c]) begin
+          basis            = basis | taps[6*c+u];
+          coefficient_next = coefficient_next | {active_set[6*c+u][47:32], active_set[6*c+u][23:8]};
+        end
+      end
+    end
+
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      booth_encode u_encode (
+        .multiplier (basis[12*part +: 12]),
+        .plus_one   (digit_plus_one[part]),
+        .minus_one  (digit_minus_one[part]),
+        .plus_two   (digit_plus_two[part]),
+        .minus_two  (digit_minus_two[part])
+      );
+    end
+
+    // Keep one copy of the operands for each component's products, to halve their fanout
+    always_ff @(posedge clk_core) begin
+      for (int component = 0; component < 2; component++) begin
+        coefficient[component][u] <= coefficient_next;
+        plus_one[component][u]  <= digit_plus_one;
+        minus_one[component][u] <= digit_minus_one;
+        plus_two[component][u]  <= digit_plus_two;
+        minus_two[component][u] <= digit_minus_two;
+      end
+    end
+  end
+
+  // Form the six complex products in carry-save form
   for (genvar component = 0; component < 2; component++) begin : g_component
     logic [TREE_ROWS-1:0][WIDTH-1:0]  product_rows;
     logic [STAGE_ROWS-1:0][WIDTH-1:0] reduced;
 
+    // Real part: cI bI - cQ bQ, negated by swapping the selects; imaginary part: cI bQ + cQ bI
     for (genvar u = 0; u < 6; u++) begin : g_tap
-      logic [23:0] basis;
-      logic [31:0] coefficient;
-
-      // Select this cycle's tap
-      always_comb begin
-        basis       = 24'd0;
-        coefficient = 32'd0;
-        for (int c = 0; c < 4; c++) begin
-          if (group_select[c]) begin
-            basis       = basis | taps[6*c+u];
-            coefficient = coefficient | {active_set[6*c+u][47:32], active_set[6*c+u][23:8]};
-          end
-        end
-      end
-
-      // Real part: cI bI - cQ bQ; imaginary part: cI bQ + cQ bI
       booth_product #(
         .WIDTH (WIDTH)
       ) u_first (
-        .multiplicand (coefficient[15:0]),
-        .multiplier   (component == 0 ? basis[11:0] : basis[23:12]),
-        .negate       (1'b0),
+        .multiplicand (coefficient[component][u][15:0]),
+        .plus_one     (plus_one[component][u][component]),
+        .minus_one    (minus_one[component][u][component]),
+        .plus_two     (plus_two[component][u][component]),
+        .minus_two    (minus_two[component][u][component]),
         .rows         (product_rows[14*u +: 7])
       );
 
       booth_product #(
         .WIDTH (WIDTH)
       ) u_second (
-        .multiplicand (coefficient[31:16]),
-        .multiplier   (component == 0 ? basis[23:12] : basis[11:0]),
-        .negate       (component == 0),
+        .multiplicand (coefficient[component][u][31:16]),
+        .plus_one     (component == 0 ? minus_one[component][u][1] : plus_one[component][u][0]),
+        .minus_one    (component == 0 ? plus_one[component][u][1] : minus_one[component][u][0]),
+        .plus_two     (component == 0 ? minus_two[component][u][1] : plus_two[component][u][0]),
+        .minus_two    (component == 0 ? plus_two[component][u][1] : minus_two[component][u][0]),
         .rows         (product_rows[14*u+7 +: 7])
       );
     end
@@ -106,15 +143,31 @@ module canceller (
       stage_rows[component] <= reduced;
     end
 
-    // Accumulate the four groups in carry-save form
-    // The loop is one compression per core cycle, and the sum is resolved in the next cycle.
-    logic [STAGE_ROWS+1:0][WIDTH-1:0] loop_rows;
-    logic [1:0][WIDTH-1:0]            loop_result;
-
-    assign loop_rows = {start ? {{WIDTH{1'b0}}, START_SUM} : accumulator[component], stage_rows[component]};
+    // Reduce the group to six rows
+    logic [LOOP_ROWS-1:0][WIDTH-1:0] narrowed;
 
     carry_save_reduce #(
-      .ROWS     (STAGE_ROWS + 2),
+      .ROWS     (STAGE_ROWS),
+      .OUT_ROWS (LOOP_ROWS),
+      .WIDTH    (WIDTH)
+    ) u_narrow (
+      .rows   (stage_rows[component]),
+      .result (narrowed)
+    );
+
+    always_ff @(posedge clk_core) begin
+      loop_input[component] <= narrowed;
+    end
+
+    // Accumulate the four groups in carry-save form
+    // The loop is one compression per core cycle, and the sum is resolved in the next cycle.
+    logic [LOOP_ROWS+1:0][WIDTH-1:0] loop_rows;
+    logic [1:0][WIDTH-1:0]           loop_result;
+
+    assign loop_rows = {start ? {{WIDTH{1'b0}}, START_SUM} : accumulator[component], loop_input[component]};
+
+    carry_save_reduce #(
+      .ROWS     (LOOP_ROWS + 2),
       .OUT_ROWS (2),
       .WIDTH    (WIDTH)
     ) u_loop (
@@ -140,14 +193,10 @@ module canceller (
 
   assign estimate_next = {rounded[1], rounded[0]};
 
-  // Hold the estimate across the subtraction edge
-  always_ff @(posedge clk_core) begin
-    if (start) begin
-      result <= estimate_next;
-    end
-    if (hold) begin
-      estimate <= result;
-    end
+  // Register the estimate at the slot edge that follows the last group
+  // It then holds for the whole next slot, across the subtraction edge.
+  always_ff @(posedge clk_smp) begin
+    estimate <= estimate_next;
   end
 
 endmodule

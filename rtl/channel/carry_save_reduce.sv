@@ -8,9 +8,9 @@ module carry_save_reduce #(
   output logic [OUT_ROWS-1:0][WIDTH-1:0] result
 );
 
-  localparam int GROUPS    = ROWS / 3;
-  localparam int REST      = ROWS % 3;
-  localparam int NEXT_ROWS = 2 * GROUPS + REST;
+  localparam int QUADS     = ROWS / 4;
+  localparam int REST      = ROWS % 4;
+  localparam int NEXT_ROWS = 2 * QUADS + ((REST == 3) ? 2 : REST);
 
   if (ROWS <= OUT_ROWS) begin : g_done
     for (genvar r = 0; r < OUT_ROWS; r++) begin : g_row
@@ -23,24 +23,50 @@ module carry_save_reduce #(
   end else begin : g_level
     logic [NEXT_ROWS-1:0][WIDTH-1:0] next_rows;
 
-    // Add three rows into a sum and a carry row
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    // Compress four rows into two
+    // The carry out of each bit comes from its first three inputs only, so it never ripples,
+    // and the sum passes three exclusive-or levels.
+    for (genvar g = 0; g < QUADS; g++) begin : g_quad
+      logic [WIDTH-1:0] a;
+      logic [WIDTH-1:0] b;
+      logic [WIDTH-1:0] c;
+      logic [WIDTH-1:0] d;
+      logic [WIDTH-1:0] parity;
+      logic [WIDTH-1:0] carry_out;
+      logic [WIDTH-1:0] carry_in;
+      logic [WIDTH-1:0] carry;
+
+      assign a         = rows[4*g];
+      assign b         = rows[4*g+1];
+      assign c         = rows[4*g+2];
+      assign d         = rows[4*g+3];
+      assign parity    = (a ^ b) ^ (c ^ d);
+      assign carry_out = (a & b) | (a & c) | (b & c);
+      assign carry_in  = {carry_out[WIDTH-2:0], 1'b0};
+      assign carry     = (parity & carry_in) | (~parity & d);
+
+      assign next_rows[2*g]   = parity ^ carry_in;
+      assign next_rows[2*g+1] = {carry[WIDTH-2:0], 1'b0};
+    end
+
+    // Add three leftover rows into two, or pass one or two
+    if (REST == 3) begin : g_triple
       logic [WIDTH-2:0] majority;
       logic [WIDTH-2:0] low_a;
       logic [WIDTH-2:0] low_b;
       logic [WIDTH-2:0] low_c;
 
-      assign low_a            = rows[3*g][WIDTH-2:0];
-      assign low_b            = rows[3*g+1][WIDTH-2:0];
-      assign low_c            = rows[3*g+2][WIDTH-2:0];
-      assign majority         = (low_a & low_b) | (low_a & low_c) | (low_b & low_c);
-      assign next_rows[2*g]   = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
-      assign next_rows[2*g+1] = {majority, 1'b0};
-    end
+      assign low_a    = rows[4*QUADS][WIDTH-2:0];
+      assign low_b    = rows[4*QUADS+1][WIDTH-2:0];
+      assign low_c    = rows[4*QUADS+2][WIDTH-2:0];
+      assign majority = (low_a & low_b) | (low_a & low_c) | (low_b & low_c);
 
-    // Pass the remaining rows
-    for (genvar r = 0; r < REST; r++) begin : g_rest
-      assign next_rows[2*GROUPS+r] = rows[3*GROUPS+r];
+      assign next_rows[2*QUADS]   = rows[4*QUADS] ^ rows[4*QUADS+1] ^ rows[4*QUADS+2];
+      assign next_rows[2*QUADS+1] = {majority, 1'b0};
+    end else begin : g_rest
+      for (genvar r = 0; r < REST; r++) begin : g_pass
+        assign next_rows[2*QUADS+r] = rows[4*QUADS+r];
+      end
     end
 
     carry_save_reduce #(

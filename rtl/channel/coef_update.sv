@@ -1,7 +1,7 @@
 // Coefficient update and load
 module coef_update #(
   parameter int LANES      = 40,
-  parameter int PART_WIDTH = 23
+  parameter int PART_WIDTH = 24
 ) (
   input  logic                         clk_half,
   input  logic                         half_rst_n,
@@ -62,6 +62,7 @@ module coef_update #(
   logic [4:0]              done_count;
   logic                    sat_seen;
   logic [4:0]              coef_select;
+  logic [3:0]              mu;
 
   // A half-rate edge that is also a slot edge
   assign slot_edge = (phase == 2'd3);
@@ -128,8 +129,15 @@ module coef_update #(
   for (genvar t = 0; t < 8; t++) begin : g_start
     logic [4:0] base;
 
-    assign base         = (cfg_base_lag[5*t +: 5] > 5'(LAST_BASE)) ? 5'(LAST_BASE) : cfg_base_lag[5*t +: 5];
-    assign tap_start[t] = 8'(t * LAGS) + 8'(base);
+    assign base = (cfg_base_lag[5*t +: 5] > 5'(LAST_BASE)) ? 5'(LAST_BASE) : cfg_base_lag[5*t +: 5];
+
+    always_ff @(posedge clk_half) begin
+      tap_start[t] <= 8'(t * LAGS) + 8'(base);
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    mu <= cfg_mu;
   end
 
   // Walk the dump stream
@@ -202,9 +210,9 @@ module coef_update #(
     logic [23:0] biased;
 
     assign extended   = 24'(signed'(queue[read_pointer][W*c +: W]));
-    assign half_step  = (cfg_mu == 4'd0) ? 24'd0 : (24'd1 << (cfg_mu - 4'd1));
+    assign half_step  = (mu == 4'd0) ? 24'd0 : (24'd1 << (mu - 4'd1));
     assign biased     = extended + half_step;
-    assign rounded[c] = 24'(signed'(biased) >>> cfg_mu);
+    assign rounded[c] = 24'(signed'(biased) >>> mu);
   end
 
   always_ff @(posedge clk_half) begin

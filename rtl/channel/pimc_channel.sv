@@ -36,7 +36,7 @@ module pimc_channel #(
 );
 
   localparam int LAGS       = LANES / 2;
-  localparam int PART_WIDTH = 23;
+  localparam int PART_WIDTH = 24;
 
   logic                         clk_half;
   logic                         clk_smp;

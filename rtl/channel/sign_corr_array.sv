@@ -1,7 +1,7 @@
 // Sign-data correlation array
 module sign_corr_array #(
   parameter int LANES      = 40,
-  parameter int PART_WIDTH = 23
+  parameter int PART_WIDTH = 24
 ) (
   input  logic                         clk_core,
   input  logic                         clk_half,
@@ -58,18 +58,20 @@ module sign_corr_array #(
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       logic [31:0] residual_copy;
-      logic        start_copy;
       logic [1:0]  term_copy;
+      logic        restart_copy;
       logic        load_copy;
 
       // Copy the residual and controls for four lanes
       always_ff @(posedge clk_smp) begin
         residual_copy <= residual;
-        start_copy    <= (slot_count == 6'd5);
       end
 
+      // Restart the sums for the first sample of a window, processed in the slot that leaves
+      // slot_count 6; each term's zero enters the ring one cycle before its adder reads it.
       always_ff @(posedge clk_core) begin
-        term_copy <= phase + 2'd1;
+        term_copy    <= phase + 2'd1;
+        restart_copy <= ((slot_count == 6'd5) & phase[1]) | ((slot_count == 6'd6) & ~phase[1]);
       end
 
       always_ff @(posedge clk_half) begin
@@ -99,15 +101,16 @@ module sign_corr_array #(
           corr_lane #(
             .PART_WIDTH (PART_WIDTH)
           ) u_lane (
-            .clk_core (clk_core),
-            .clk_half (clk_half),
-            .residual (residual_copy),
-            .signs    (line[h][J+4]),
-            .term     (term_copy),
-            .start    (start_copy),
-            .load     (load_copy),
-            .chain_in (chain_in),
-            .shadow   (shadow)
+            .clk_core   (clk_core),
+            .clk_half   (clk_half),
+            .residual   (residual_copy),
+            .signs      (line[h][J+4]),
+            .next_signs (line[h][J+3][1:0]),
+            .term       (term_copy),
+            .restart    (restart_copy),
+            .load       (load_copy),
+            .chain_in   (chain_in),
+            .shadow     (shadow)
           );
         end
       end
