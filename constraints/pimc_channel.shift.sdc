@@ -1,0 +1,33 @@
+# pimc_channel, scan shift mode
+source /opt/signoff/sdc.tcl
+
+# scan_clk, which reaches the channel on its clk_core pin
+create_clock -name scan_clk -period 5000 [get_ports clk_core]
+set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Take 10% on the accumulator macros, which have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Shift: every register on scan_clk, gates open
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Every other port: the top's shift budget moved to this pin by the 240 ps trunk
+set shift_inputs [get_ports {rst_core_n div_sync basis_* coef_* cfg_* acc_rd_req acc_rd_addr* rx_in_tdata* rx_in_tvalid scan_in*}]
+set shift_outputs [get_ports {acc_rd_valid acc_rd_data* rx_tap_* status* rx_in_tready rx_out_* scan_out*}]
+set_input_delay -clock scan_clk -max 1260 $shift_inputs
+set_input_delay -clock scan_clk -min -240 $shift_inputs
+set_output_delay -clock scan_clk -max 1740 $shift_outputs
+set_output_delay -clock scan_clk -min 240 $shift_outputs

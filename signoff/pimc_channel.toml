@@ -1,0 +1,98 @@
+include = "signoff/pimc_channel.limits.toml"
+design = "designs/pimc_channel.json"
+
+[files]
+synth = "build/pimc_channel/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimc_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimc_channel.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# RX stream: the top's budgets moved to the channel pin by the trunk's 240 ps
+[[timing.port]]
+name = "rx_in_*"
+modes = ["func"]
+input_ns = [-0.090, 1.604]
+output_ns = [0.240, 2.084]
+against = "pin"
+
+[[timing.port]]
+name = "rx_out_*"
+modes = ["func"]
+output_ns = [0.240, 2.084]
+against = "pin"
+
+# Interfaces to the top's registers: the top takes 35% of the cycle that the transfer has,
+# and 400 ps of a core cycle for reset and phase, which cross the band on long wires
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "div_sync"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "basis_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "coef_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "acc_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "rx_tap_*"
+modes = ["func"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "status*"
+modes = ["func"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
+# Scan shift: the top's budget moved to the channel pin
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.240, 1.260]
+output_ns = [0.240, 1.740]
+against = "pin"
+
+# Drivers and loads of every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,46 @@
+include = "signoff/pimc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pimc_top/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# The channel partition, hardened apart, by its views from the placed channel
+[[macro]]
+name = "pimc_channel"
+lef = "build/pimc_channel/views/pimc_channel.lef"
+lib = { slow = "build/pimc_channel/views/pimc_channel_SS.lib", typical = "build/pimc_channel/views/pimc_channel_TT.lib", fast = "build/pimc_channel/views/pimc_channel_FF.lib" }
+
+# Scan data in functional mode, timed on clk_core: the outside takes 35% of the cycle
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.250]
