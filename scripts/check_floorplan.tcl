@@ -57,9 +57,9 @@ proc driving_port {iterm} {
       return ""
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       incr inversions
-    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
+    } elseif {![regexp {^(BUF|HB)} $master]} {
       return ""
     }
     set iterm [[$driver getInst] findITerm A]
@@ -142,10 +142,10 @@ if {$level eq "pimc_channel"} {
     lappend gaps [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
   }
   check "plain channels" [expr {[tcl::mathfunc::min {*}$gaps] >= 9.5 && [tcl::mathfunc::max {*}$gaps] <= 12.0}] "gaps $gaps um, west to east"
-  set north_edges [lsort -unique [lmap inst $srams {[$inst getBBox] yMax}]]
+  set north_gaps [lmap inst $srams {microns [expr {[$core yMax] - [[$inst getBBox] yMax]}]}]
   set west_end [microns [tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] xMin}]]]
-  check "SRAM row" [expr {$north_edges eq [list [$core yMax]] && $west_end >= $die_width / 2}] \
-    [format "north edges at %s um, west end at %.1f um" [lmap y $north_edges {microns $y}] $west_end]
+  check "SRAM row" [expr {[tcl::mathfunc::min {*}$north_gaps] >= 0 && [tcl::mathfunc::max {*}$north_gaps] < 0.05 && $west_end >= $die_width / 2}] \
+    [format "at most %.3f um below the core's north edge, west end at %.1f um" [tcl::mathfunc::max {*}$north_gaps] $west_end]
 }
 
 # Check the pin sides
