@@ -46,6 +46,7 @@ module acc_bank #(
   logic                  clear_active;
   logic [5:0]            clear_address;
   logic                  clear_start;
+  logic                  clear_request;
   logic [2:0]            read_enable;
   logic [2:0][5:0]       read_address;
   logic [2:0][63:0]      read_data;
@@ -65,9 +66,19 @@ module acc_bank #(
   logic [5:0]            word_address;
   logic [1:0]            word_macro;
 
-  // Start a dump at the half-rate edge that begins the slot after a window's last lane sweep
-  assign dump_start  = window_valid & window_counted & (slot_count == 6'd5) & (phase == 2'd3);
-  assign clear_start = (clear_pending | cfg_acc_clear) & ~dump_start & ~dump_active & ~add_valid
+  // Start a dump at the half-rate edge where the lanes copy a window's sums
+  // The start is decoded one half-rate cycle ahead, so that it leaves a register.
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      dump_start    <= 1'b0;
+      clear_request <= 1'b0;
+    end else begin
+      dump_start    <= window_valid & window_counted & (slot_count == 6'd4) & (phase == 2'd3);
+      clear_request <= cfg_acc_clear;
+    end
+  end
+
+  assign clear_start = (clear_pending | clear_request) & ~dump_start & ~dump_active & ~add_valid
                        & ~write_enable & ~clear_active;
 
   // Walk the dump addresses
@@ -110,7 +121,7 @@ module acc_bank #(
     end else begin
       flag_clear <= clear_start;
       if (dump_start) begin
-        if (clear_active || clear_pending || cfg_acc_clear) begin
+        if (clear_active || clear_pending || clear_request) begin
           merge         <= 1'b1;
           merge_limit   <= clear_active ? clear_address : 6'd0;
           clear_active  <= 1'b0;
@@ -118,7 +129,7 @@ module acc_bank #(
         end else begin
           merge <= 1'b0;
         end
-        if ((clear_pending || cfg_acc_clear) && !clear_active) begin
+        if ((clear_pending || clear_request) && !clear_active) begin
           overflow_flag <= 1'b0;
           flag_clear    <= 1'b1;
         end
@@ -128,7 +139,7 @@ module acc_bank #(
         clear_address <= 6'd0;
         overflow_flag <= 1'b0;
       end else begin
-        if (cfg_acc_clear) begin
+        if (clear_request) begin
           clear_pending <= 1'b1;
         end
         if (clear_active) begin

@@ -14,7 +14,7 @@ module canceller (
 );
 
   localparam int WIDTH      = 33;
-  localparam int STAGE_ROWS = 21;
+  localparam int STAGE_ROWS = 22;
   localparam int LOOP_ROWS  = 6;
   localparam int TREE_ROWS  = 6 * 2 * 7;
 
@@ -26,11 +26,11 @@ module canceller (
 
   logic [5:0][3:0]                         group_select;
   logic                                    start;
-  logic [1:0][5:0][31:0]                   coefficient;
-  logic [1:0][5:0][1:0][5:0]               plus_one;
-  logic [1:0][5:0][1:0][5:0]               minus_one;
-  logic [1:0][5:0][1:0][5:0]               plus_two;
-  logic [1:0][5:0][1:0][5:0]               minus_two;
+  logic [5:0][31:0]                        coefficient;
+  logic [5:0][1:0][5:0]                    plus_one;
+  logic [5:0][1:0][5:0]                    minus_one;
+  logic [5:0][1:0][5:0]                    plus_two;
+  logic [5:0][1:0][5:0]                    minus_two;
   logic [1:0][STAGE_ROWS-1:0][WIDTH-1:0]   stage_rows;
   logic [1:0][LOOP_ROWS-1:0][WIDTH-1:0]    loop_input;
   logic [1:0][1:0][WIDTH-1:0]              accumulator;
@@ -88,15 +88,12 @@ module canceller (
       );
     end
 
-    // Keep one copy of the operands for each component's products, to halve their fanout
     always_ff @(posedge clk_core) begin
-      for (int component = 0; component < 2; component++) begin
-        coefficient[component][u] <= coefficient_next;
-        plus_one[component][u]  <= digit_plus_one;
-        minus_one[component][u] <= digit_minus_one;
-        plus_two[component][u]  <= digit_plus_two;
-        minus_two[component][u] <= digit_minus_two;
-      end
+      coefficient[u] <= coefficient_next;
+      plus_one[u]    <= digit_plus_one;
+      minus_one[u]   <= digit_minus_one;
+      plus_two[u]    <= digit_plus_two;
+      minus_two[u]   <= digit_minus_two;
     end
   end
 
@@ -110,22 +107,22 @@ module canceller (
       booth_product #(
         .WIDTH (WIDTH)
       ) u_first (
-        .multiplicand (coefficient[component][u][15:0]),
-        .plus_one     (plus_one[component][u][component]),
-        .minus_one    (minus_one[component][u][component]),
-        .plus_two     (plus_two[component][u][component]),
-        .minus_two    (minus_two[component][u][component]),
+        .multiplicand (coefficient[u][15:0]),
+        .plus_one     (plus_one[u][component]),
+        .minus_one    (minus_one[u][component]),
+        .plus_two     (plus_two[u][component]),
+        .minus_two    (minus_two[u][component]),
         .rows         (product_rows[14*u +: 7])
       );
 
       booth_product #(
         .WIDTH (WIDTH)
       ) u_second (
-        .multiplicand (coefficient[component][u][31:16]),
-        .plus_one     (component == 0 ? minus_one[component][u][1] : plus_one[component][u][0]),
-        .minus_one    (component == 0 ? plus_one[component][u][1] : minus_one[component][u][0]),
-        .plus_two     (component == 0 ? minus_two[component][u][1] : plus_two[component][u][0]),
-        .minus_two    (component == 0 ? plus_two[component][u][1] : minus_two[component][u][0]),
+        .multiplicand (coefficient[u][31:16]),
+        .plus_one     (component == 0 ? minus_one[u][1] : plus_one[u][0]),
+        .minus_one    (component == 0 ? plus_one[u][1] : minus_one[u][0]),
+        .plus_two     (component == 0 ? minus_two[u][1] : plus_two[u][0]),
+        .minus_two    (component == 0 ? plus_two[u][1] : minus_two[u][0]),
         .rows         (product_rows[14*u+7 +: 7])
       );
     end

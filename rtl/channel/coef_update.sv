@@ -102,7 +102,14 @@ module coef_update #(
   end
 
   // Decide at the dump whether the window drives an update
-  assign drain_start = window_valid & (slot_count == 6'd5) & slot_edge;
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      drain_start <= 1'b0;
+    end else begin
+      drain_start <= window_valid & (slot_count == 6'd4) & (phase == 2'd3);
+    end
+  end
+
   assign verdict     = window_tracked & ~seen_previous & ~seen_current & ~switch_load;
 
   always_ff @(posedge clk_half) begin

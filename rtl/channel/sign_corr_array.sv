@@ -21,13 +21,15 @@ module sign_corr_array #(
   localparam int WORDS       = 8 * LAGS;
   localparam int GROUP_LANES = 4;
   localparam int GROUPS      = (LAGS + GROUP_LANES - 1) / GROUP_LANES;
-  localparam int LINE        = LAGS + 4;
+  localparam int LINE        = LAGS + 3;
   localparam int WORD_WIDTH  = 2 * PART_WIDTH;
 
   logic                       capture_enable;
   logic [1:0][7:0]            capture;
   logic [1:0][LINE-1:0][7:0]  line;
   logic [WORD_WIDTH-1:0]      shadow_words [WORDS];
+  logic [16:0]                sum_term;
+  logic [16:0]                difference_term;
 
   // Capture the sign copies: A for terms 0 to 3, B for terms 4 to 7
   always_ff @(posedge clk_core) begin
@@ -42,8 +44,8 @@ module sign_corr_array #(
   end
 
   // Delay the signs once a slot
-  // The residual of sample n reaches the lanes in slot n + 6, when position p holds TX sample
-  // n + 1 - p, so lag index j is read at position j + 4.
+  // The lanes sweep the residual of sample n from the second core edge of slot n + 5, when
+  // position p holds TX sample n - p, so lag index j is read at position j + 3.
   always_ff @(posedge clk_smp) begin
     if (!smp_rst_n) begin
       line <= '0;
@@ -54,28 +56,38 @@ module sign_corr_array #(
     end
   end
 
+  // Form rI + rQ and rI - rQ once for all lanes
+  assign sum_term        = {residual[15], residual[15:0]} + {residual[31], residual[31:16]};
+  assign difference_term = {residual[15], residual[15:0]} - {residual[31], residual[31:16]};
+
   // Build the west (h = 0) and east (h = 1) halves
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      logic [31:0] residual_copy;
+      logic [16:0] sum_copy;
+      logic [16:0] difference_copy;
       logic [1:0]  term_copy;
-      logic        restart_copy;
+      logic        first_slot;
       logic        load_copy;
 
       // Copy the residual and controls for four lanes
-      always_ff @(posedge clk_smp) begin
-        residual_copy <= residual;
-      end
-
-      // Restart the sums for the first sample of a window, processed in the slot that leaves
-      // slot_count 6; each term's zero enters the ring one cycle before its adder reads it.
+      // The copy loads one core cycle after the slot edge, and the lanes sweep the four terms
+      // from then on, so the sweep ends one cycle after the next slot edge.
       always_ff @(posedge clk_core) begin
-        term_copy    <= phase + 2'd1;
-        restart_copy <= ((slot_count == 6'd5) & phase[1]) | ((slot_count == 6'd6) & ~phase[1]);
+        if (phase == 2'd0) begin
+          sum_copy        <= sum_term;
+          difference_copy <= difference_term;
+        end
+        term_copy <= phase + 2'd1;
       end
 
+      // Start a window with the sample swept from slot_count 5
+      always_ff @(posedge clk_smp) begin
+        first_slot <= (slot_count == 6'd4);
+      end
+
+      // Copy the sums at the half-rate edge after the last sweep of a window
       always_ff @(posedge clk_half) begin
-        load_copy <= window_valid & (slot_count == 6'd5) & (phase == 2'd1);
+        load_copy <= window_valid & (slot_count == 6'd4) & (phase == 2'd3);
       end
 
       for (genvar l = 0; l < GROUP_LANES; l++) begin : g_lane
@@ -101,16 +113,16 @@ module sign_corr_array #(
           corr_lane #(
             .PART_WIDTH (PART_WIDTH)
           ) u_lane (
-            .clk_core   (clk_core),
-            .clk_half   (clk_half),
-            .residual   (residual_copy),
-            .signs      (line[h][J+4]),
-            .next_signs (line[h][J+3][1:0]),
-            .term       (term_copy),
-            .restart    (restart_copy),
-            .load       (load_copy),
-            .chain_in   (chain_in),
-            .shadow     (shadow)
+            .clk_core        (clk_core),
+            .clk_half        (clk_half),
+            .sum_term        (sum_copy),
+            .difference_term (difference_copy),
+            .signs           (line[h][J+3]),
+            .term            (term_copy),
+            .first_slot      (first_slot),
+            .load            (load_copy),
+            .chain_in        (chain_in),
+            .shadow          (shadow)
           );
         end
       end
