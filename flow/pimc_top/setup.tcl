@@ -10,7 +10,7 @@ set core_margin 1.08
 set south_strip 10.8
 set plain_channel 10.368
 set edge_margin 10.368
-set band_height 110.0
+set band_height 100.0
 
 # SRAMs in the east of the band along the north edge, pins facing west
 set sram_gap 15.12
