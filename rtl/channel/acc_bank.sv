@@ -47,6 +47,8 @@ module acc_bank #(
   logic [5:0]            clear_address;
   logic                  clear_start;
   logic                  clear_request;
+  logic                  clear_since_close;
+  logic                  dump_go;
   logic [2:0]            read_enable;
   logic [2:0][5:0]       read_address;
   logic [2:0][63:0]      read_data;
@@ -78,7 +80,21 @@ module acc_bank #(
     end
   end
 
-  assign clear_start = (clear_pending | clear_request) & ~dump_start & ~dump_active & ~add_valid
+  // Note a clear command that arrives after a window has ended
+  // A window belongs to the sums from its last slot, so a clear between that slot and the dump
+  // discards the dump, while a clear already running at that slot finishes inside the dump.
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      clear_since_close <= 1'b0;
+    end else if ((slot_count == 6'd63) && (phase == 2'd3)) begin
+      clear_since_close <= 1'b0;
+    end else if (cfg_acc_clear) begin
+      clear_since_close <= 1'b1;
+    end
+  end
+
+  assign dump_go     = dump_start & ~(clear_since_close & (clear_active | clear_pending | clear_request));
+  assign clear_start = (clear_pending | clear_request) & ~dump_go & ~dump_active & ~add_valid
                        & ~write_enable & ~clear_active;
 
   // Walk the dump addresses
@@ -89,7 +105,7 @@ module acc_bank #(
       add_valid    <= 1'b0;
     end else begin
       add_valid <= dump_active;
-      if (dump_start) begin
+      if (dump_go) begin
         dump_active  <= 1'b1;
         dump_address <= 6'd0;
       end else if (dump_active) begin
@@ -120,7 +136,7 @@ module acc_bank #(
       flag_clear    <= 1'b0;
     end else begin
       flag_clear <= clear_start;
-      if (dump_start) begin
+      if (dump_go) begin
         if (clear_active || clear_pending || clear_request) begin
           merge         <= 1'b1;
           merge_limit   <= clear_active ? clear_address : 6'd0;
@@ -190,7 +206,7 @@ module acc_bank #(
     if (!half_rst_n) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= add_valid | (clear_active & ~dump_start);
+      write_enable <= add_valid | (clear_active & ~dump_go);
     end
   end
 
@@ -265,9 +281,9 @@ module acc_bank #(
   // Drive the read ports
   always_ff @(posedge clk_half) begin
     for (int m = 0; m < 3; m++) begin
-      if (dump_start || (dump_active && dump_address != 6'(ADDRESSES - 1))) begin
+      if (dump_go || (dump_active && dump_address != 6'(ADDRESSES - 1))) begin
         read_enable[m]  <= 1'b1;
-        read_address[m] <= dump_start ? 6'd0 : dump_address + 6'd1;
+        read_address[m] <= dump_go ? 6'd0 : dump_address + 6'd1;
       end else if (request_issue && word_macro == 2'(m) && request_address < 8'(WORDS)) begin
         read_enable[m]  <= 1'b1;
         read_address[m] <= word_address;

@@ -45,6 +45,9 @@ module coef_update #(
   logic [7:0][7:0]         tap_start;
   logic [2:0][3:0]         term_pointer;
   logic [2:0]              match;
+  logic [2:0]              match_next;
+  logic [5:0]              next_address;
+  logic                    next_active;
   logic [2:0][2:0]         rank;
   logic [2:0]              push_count;
   logic [DEPTH-1:0][2*W-1:0] queue;
@@ -163,23 +166,34 @@ module coef_update #(
     end
   end
 
-  // Pick out the tap words; each macro's stream meets every term once
+  // Pick out the tap words one address ahead; each macro's stream meets every term once
+  assign next_address = drain_start ? 6'd0 : drain_address + 6'd1;
+  assign next_active  = drain_start ? verdict : (drain_active & (drain_address != 6'(ADDRESSES - 1)));
+
   for (genvar m = 0; m < 3; m++) begin : g_match
     logic [7:0] word;
     logic [7:0] first;
     logic [7:0] offset;
 
-    assign word     = 8'(3 * drain_address) + 8'(m);
-    assign first    = tap_start[term_pointer[m][2:0]];
-    assign offset   = word - first;
-    assign match[m] = drain_active & ~term_pointer[m][3] & (word >= first) & (offset < 8'd3);
+    assign word          = 8'(3 * next_address) + 8'(m);
+    assign first         = tap_start[term_pointer[m][2:0]];
+    assign offset        = word - first;
+    assign match_next[m] = next_active & ~term_pointer[m][3] & (word >= first) & (offset < 8'd3);
 
     always_ff @(posedge clk_half) begin
-      if (drain_start) begin
-        term_pointer[m] <= 4'd0;
-      end else if (match[m]) begin
+      if (match_next[m]) begin
         term_pointer[m] <= term_pointer[m] + 4'd1;
+      end else if (!next_active) begin
+        term_pointer[m] <= 4'd0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      match <= 3'd0;
+    end else begin
+      match <= match_next;
     end
   end
 
