@@ -310,4 +310,10 @@ module acc_bank #(
     );
   end
 
+  // A macro never reads and writes one address in the same cycle
+  for (genvar m = 0; m < 3; m++) begin : g_check
+    assert property (@(posedge clk_half) disable iff (!half_rst_n)
+      !(write_enable && read_enable[m] && write_address == read_address[m]));
+  end
+
 endmodule

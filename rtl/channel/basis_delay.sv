@@ -86,4 +86,7 @@ module basis_delay #(
     end
   end
 
+  // The broadcast holds from its clk_smp launch to the capture edge
+  assert property (@(posedge clk_core) capture_enable |-> $stable(basis_data) && $stable(basis_valid));
+
 endmodule

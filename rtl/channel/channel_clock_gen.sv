@@ -94,4 +94,8 @@ module channel_clock_gen (
     .gated_clk   (clk_smp)
   );
 
+  // A reset lasts past the next clk_smp edge, and div_sync keeps the phase
+  assert property (@(posedge clk_core) disable iff (scan_mode) $rose(rst_core_n) |-> $past(reset_age[3]));
+  assert property (@(posedge clk_core) disable iff (scan_mode || !gates_open) div_sync |-> phase == 2'd3);
+
 endmodule

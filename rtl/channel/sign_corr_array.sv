@@ -134,4 +134,7 @@ module sign_corr_array #(
     assign dump_words[m] = shadow_words[m];
   end
 
+  // The sign copies hold from their clk_smp launch to the capture edge
+  assert property (@(posedge clk_core) capture_enable |-> $stable(basis_sign_a) && $stable(basis_sign_b));
+
 endmodule
