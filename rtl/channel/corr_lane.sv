@@ -1,6 +1,8 @@
 // Sign-data correlation lane
 module corr_lane #(
-  parameter int PART_WIDTH = 24
+  parameter int         PART_WIDTH  = 24,
+  parameter logic [3:0] FLIP        = 4'b0000,
+  parameter logic       INVERT_EVEN = 1'b0
 ) (
   input  logic                         clk_core,
   input  logic                         clk_half,
@@ -14,8 +16,10 @@ module corr_lane #(
   output logic [3:0][2*PART_WIDTH-1:0] shadow
 );
 
-  localparam int W = PART_WIDTH;
+  localparam int         W         = PART_WIDTH;
+  localparam logic [3:0] RING_FLIP = INVERT_EVEN ? 4'b0101 : 4'b1010;
 
+  logic [3:0][2*W-1:0] ring;
   logic [3:0][2*W-1:0] sums;
   logic [1:0]          sign_pair;
   logic [1:0]          use_difference;
@@ -55,19 +59,27 @@ module corr_lane #(
   end
 
   // Rotate the four term sums
+  // Every other stage holds the complement (RING_FLIP). The kit's registers have only an
+  // inverted output, so each stage then takes that output straight, with no inverter.
   always_ff @(posedge clk_core) begin
-    sums[0] <= next;
-    sums[1] <= sums[0];
-    sums[2] <= sums[1];
-    sums[3] <= sums[2];
+    ring[0] <= next ^ {(2*W){RING_FLIP[0]}};
+    ring[1] <= ~ring[0];
+    ring[2] <= ~ring[1];
+    ring[3] <= ~ring[2];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_sum
+    assign sums[k] = ring[k] ^ {(2*W){RING_FLIP[k]}};
   end
 
   // Copy the final sums one cycle after a window's last sweep, else pass the dump chain
+  // Along a chain every other word holds its complement (FLIP), for the same reason, so a link
+  // takes the inverse of the word it follows. The ring's phase (INVERT_EVEN) is chosen to match
+  // as many of the four words as it can.
   always_ff @(posedge clk_half) begin
-    shadow[0] <= load ? sums[3] : chain_in[0];
-    shadow[1] <= load ? sums[2] : chain_in[1];
-    shadow[2] <= load ? sums[1] : chain_in[2];
-    shadow[3] <= load ? sums[0] : chain_in[3];
+    for (int k = 0; k < 4; k++) begin
+      shadow[k] <= load ? (sums[3-k] ^ {(2*W){FLIP[k]}}) : ~chain_in[k];
+    end
   end
 
 endmodule

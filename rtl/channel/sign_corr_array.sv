@@ -94,24 +94,37 @@ module sign_corr_array #(
         localparam int J = GROUP_LANES * g + l;
 
         if (J < LAGS) begin : g_used
+          localparam logic [3:0] FLIP = 4'({((((4 * h + 3) * LAGS + J) / 3) % 2) == 1,
+                                            ((((4 * h + 2) * LAGS + J) / 3) % 2) == 1,
+                                            ((((4 * h + 1) * LAGS + J) / 3) % 2) == 1,
+                                            ((((4 * h) * LAGS + J) / 3) % 2) == 1});
+          localparam logic [3:0] MISS_ODD  = FLIP ^ 4'b1010;
+          localparam logic [3:0] MISS_EVEN = FLIP ^ 4'b0101;
+          localparam int COUNT_ODD  = int'(MISS_ODD[0]) + int'(MISS_ODD[1]) + int'(MISS_ODD[2]) + int'(MISS_ODD[3]);
+          localparam int COUNT_EVEN = int'(MISS_EVEN[0]) + int'(MISS_EVEN[1]) + int'(MISS_EVEN[2]) + int'(MISS_EVEN[3]);
+
           logic [3:0][WORD_WIDTH-1:0] chain_in;
           logic [3:0][WORD_WIDTH-1:0] shadow;
 
           // Link each word to word v + 3 of the same macro
+          // Word v is held inverted when v div 3 is odd, so neighbours on a chain alternate and
+          // the first three words, which leave the chains, are held true.
           for (genvar k = 0; k < 4; k++) begin : g_word
             localparam int V = (4 * h + k) * LAGS + J;
 
             if (V + 3 < WORDS) begin : g_link
               assign chain_in[k] = shadow_words[V+3];
             end else begin : g_head
-              assign chain_in[k] = '0;
+              assign chain_in[k] = {WORD_WIDTH{((V / 3) % 2) == 0}};
             end
 
             assign shadow_words[V] = shadow[k];
           end
 
           corr_lane #(
-            .PART_WIDTH (PART_WIDTH)
+            .PART_WIDTH  (PART_WIDTH),
+            .FLIP        (FLIP),
+            .INVERT_EVEN (COUNT_EVEN < COUNT_ODD)
           ) u_lane (
             .clk_core        (clk_core),
             .clk_half        (clk_half),
