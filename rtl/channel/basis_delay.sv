@@ -48,10 +48,12 @@ module basis_delay #(
     end
 
     // Shift the line, inserting at the entry point
+    // Odd positions hold the complement, so each position takes the inverted output of the one
+    // before it, which is all the kit's registers have, without an inverter.
     always_ff @(posedge clk_smp) begin
       line[0] <= capture[t];
       for (int p = 1; p < LAST_BASE; p++) begin
-        line[p] <= (entry == 5'(p)) ? capture[t] : line[p-1];
+        line[p] <= (entry == 5'(p)) ? (capture[t] ^ {24{p[0]}}) : ~line[p-1];
       end
     end
 
@@ -69,21 +71,24 @@ module basis_delay #(
 
     // Load the tap registers, zero for entries older than the reset
     assign entry_filled = (entry == 5'(LAST_BASE)) ? 1'b1 : filled[LAST_BASE-1];
-    assign entry_data   = (entry == 5'(LAST_BASE)) ? capture[t] : line[LAST_BASE-1];
+    assign entry_data   = (entry == 5'(LAST_BASE)) ? capture[t] : (line[LAST_BASE-1] ^ {24{LAST_BASE % 2 == 0}});
 
+    // The first and last tap registers hold the complement
     always_ff @(posedge clk_smp) begin
       if (!smp_rst_n) begin
-        tap_line <= '0;
+        tap_line[0] <= '1;
+        tap_line[1] <= '0;
+        tap_line[2] <= '1;
       end else begin
-        tap_line[0] <= entry_filled ? entry_data : 24'd0;
-        tap_line[1] <= tap_line[0];
-        tap_line[2] <= tap_line[1];
+        tap_line[0] <= ~(entry_filled ? entry_data : 24'd0);
+        tap_line[1] <= ~tap_line[0];
+        tap_line[2] <= ~tap_line[1];
       end
     end
 
-    for (genvar k = 0; k < 3; k++) begin : g_tap
-      assign taps[3*t+k] = tap_line[k];
-    end
+    assign taps[3*t]   = ~tap_line[0];
+    assign taps[3*t+1] = tap_line[1];
+    assign taps[3*t+2] = ~tap_line[2];
   end
 
   // The broadcast holds from its clk_smp launch to the capture edge

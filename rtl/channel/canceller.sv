@@ -88,12 +88,14 @@ module canceller (
       );
     end
 
+    // The pipeline registers of the canceller hold the complement, so that their readers take
+    // the kit's inverted register outputs straight, without an inverter.
     always_ff @(posedge clk_core) begin
-      coefficient[u] <= coefficient_next;
-      plus_one[u]    <= digit_plus_one;
-      minus_one[u]   <= digit_minus_one;
-      plus_two[u]    <= digit_plus_two;
-      minus_two[u]   <= digit_minus_two;
+      coefficient[u] <= ~coefficient_next;
+      plus_one[u]    <= ~digit_plus_one;
+      minus_one[u]   <= ~digit_minus_one;
+      plus_two[u]    <= ~digit_plus_two;
+      minus_two[u]   <= ~digit_minus_two;
     end
   end
 
@@ -107,22 +109,22 @@ module canceller (
       booth_product #(
         .WIDTH (WIDTH)
       ) u_first (
-        .multiplicand (coefficient[u][15:0]),
-        .plus_one     (plus_one[u][component]),
-        .minus_one    (minus_one[u][component]),
-        .plus_two     (plus_two[u][component]),
-        .minus_two    (minus_two[u][component]),
+        .multiplicand (~coefficient[u][15:0]),
+        .plus_one     (~plus_one[u][component]),
+        .minus_one    (~minus_one[u][component]),
+        .plus_two     (~plus_two[u][component]),
+        .minus_two    (~minus_two[u][component]),
         .rows         (product_rows[14*u +: 7])
       );
 
       booth_product #(
         .WIDTH (WIDTH)
       ) u_second (
-        .multiplicand (coefficient[u][31:16]),
-        .plus_one     (component == 0 ? minus_one[u][1] : plus_one[u][0]),
-        .minus_one    (component == 0 ? plus_one[u][1] : minus_one[u][0]),
-        .plus_two     (component == 0 ? minus_two[u][1] : plus_two[u][0]),
-        .minus_two    (component == 0 ? plus_two[u][1] : minus_two[u][0]),
+        .multiplicand (~coefficient[u][31:16]),
+        .plus_one     (component == 0 ? ~minus_one[u][1] : ~plus_one[u][0]),
+        .minus_one    (component == 0 ? ~plus_one[u][1] : ~minus_one[u][0]),
+        .plus_two     (component == 0 ? ~minus_two[u][1] : ~plus_two[u][0]),
+        .minus_two    (component == 0 ? ~plus_two[u][1] : ~minus_two[u][0]),
         .rows         (product_rows[14*u+7 +: 7])
       );
     end
@@ -137,7 +139,7 @@ module canceller (
     );
 
     always_ff @(posedge clk_core) begin
-      stage_rows[component] <= reduced;
+      stage_rows[component] <= ~reduced;
     end
 
     // Reduce the group to six rows
@@ -148,12 +150,12 @@ module canceller (
       .OUT_ROWS (LOOP_ROWS),
       .WIDTH    (WIDTH)
     ) u_narrow (
-      .rows   (stage_rows[component]),
+      .rows   (~stage_rows[component]),
       .result (narrowed)
     );
 
     always_ff @(posedge clk_core) begin
-      loop_input[component] <= narrowed;
+      loop_input[component] <= ~narrowed;
     end
 
     // Accumulate the four groups in carry-save form
@@ -161,7 +163,7 @@ module canceller (
     logic [LOOP_ROWS+1:0][WIDTH-1:0] loop_rows;
     logic [1:0][WIDTH-1:0]           loop_result;
 
-    assign loop_rows = {start ? {{WIDTH{1'b0}}, START_SUM} : accumulator[component], loop_input[component]};
+    assign loop_rows = {start ? {{WIDTH{1'b0}}, START_SUM} : ~accumulator[component], ~loop_input[component]};
 
     carry_save_reduce #(
       .ROWS     (LOOP_ROWS + 2),
@@ -173,11 +175,11 @@ module canceller (
     );
 
     always_ff @(posedge clk_core) begin
-      accumulator[component] <= loop_result;
+      accumulator[component] <= ~loop_result;
     end
 
     // Resolve, drop ten bits and saturate
-    assign total[component] = accumulator[component][0] + accumulator[component][1];
+    assign total[component] = ~accumulator[component][0] + ~accumulator[component][1];
 
     always_comb begin
       if (total[component][WIDTH-1:25] == {(WIDTH-25){total[component][WIDTH-1]}}) begin
