@@ -26,7 +26,7 @@ module canceller (
 
   logic [5:0][3:0]                         group_select;
   logic                                    start;
-  logic [5:0][31:0]                        coefficient;
+  logic [1:0][5:0][31:0]                   coefficient;
   logic [5:0][1:0][5:0]                    plus_one;
   logic [5:0][1:0][5:0]                    minus_one;
   logic [5:0][1:0][5:0]                    plus_two;
@@ -89,9 +89,11 @@ module canceller (
     end
 
     // The pipeline registers of the canceller hold the complement, so that their readers take
-    // the kit's inverted register outputs straight, without an inverter.
+    // the kit's inverted register outputs straight, without an inverter. Each component's
+    // products get their own coefficient copy, to halve its fanout.
     always_ff @(posedge clk_core) begin
-      coefficient[u] <= ~coefficient_next;
+      coefficient[0][u] <= ~coefficient_next;
+      coefficient[1][u] <= ~coefficient_next;
       plus_one[u]    <= ~digit_plus_one;
       minus_one[u]   <= ~digit_minus_one;
       plus_two[u]    <= ~digit_plus_two;
@@ -109,7 +111,7 @@ module canceller (
       booth_product #(
         .WIDTH (WIDTH)
       ) u_first (
-        .multiplicand (~coefficient[u][15:0]),
+        .multiplicand (~coefficient[component][u][15:0]),
         .plus_one     (~plus_one[u][component]),
         .minus_one    (~minus_one[u][component]),
         .plus_two     (~plus_two[u][component]),
@@ -120,7 +122,7 @@ module canceller (
       booth_product #(
         .WIDTH (WIDTH)
       ) u_second (
-        .multiplicand (~coefficient[u][31:16]),
+        .multiplicand (~coefficient[component][u][31:16]),
         .plus_one     (component == 0 ? ~minus_one[u][1] : ~plus_one[u][0]),
         .minus_one    (component == 0 ? ~plus_one[u][1] : ~minus_one[u][0]),
         .plus_two     (component == 0 ? ~minus_two[u][1] : ~plus_two[u][0]),
