@@ -1,0 +1,105 @@
+{
+  "top": "pimc_top",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/regfile_64x64.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_128x64.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/channel/acc_bank.sv",
+    "rtl/channel/basis_delay.sv",
+    "rtl/channel/booth_product.sv",
+    "rtl/channel/canceller.sv",
+    "rtl/channel/carry_save_reduce.sv",
+    "rtl/channel/channel_clock_gen.sv",
+    "rtl/channel/coef_update.sv",
+    "rtl/channel/corr_lane.sv",
+    "rtl/channel/pimc_channel.sv",
+    "rtl/channel/rx_path.sv",
+    "rtl/channel/sign_corr_array.sv",
+    "rtl/top/axil_port.sv",
+    "rtl/top/axil_regs.sv",
+    "rtl/top/basis_bcast.sv",
+    "rtl/top/basis_gen.sv",
+    "rtl/top/basis_term.sv",
+    "rtl/top/capture_buffer.sv",
+    "rtl/top/clock_gen.sv",
+    "rtl/top/ls_refine.sv",
+    "rtl/top/pimc_top.sv",
+    "rtl/top/refine_divider.sv",
+    "rtl/top/refine_mac.sv",
+    "rtl/top/top_reset.sv",
+    "rtl/top/tx_ingress.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.7092,
+      "target_ns": 0.7092
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pimc_tb",
+    "files": [
+      "tb/pimc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=convergence",
+      "+test=lags",
+      "+test=refine",
+      "+test=mute",
+      "+test=load_track",
+      "+test=gaps",
+      "+test=saturation",
+      "+test=resets",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pimc_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pimc_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
