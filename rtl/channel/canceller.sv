@@ -3,6 +3,7 @@ module canceller (
   input  logic              clk_core,
   input  logic              clk_smp,
   input  logic              smp_rst_n,
+  input  logic              scan_mode,
   input  logic [1:0]        phase,
   input  logic [23:0][23:0] taps,
   input  logic [23:0][47:0] shadow_set,
@@ -39,14 +40,26 @@ module canceller (
   logic [31:0]                             estimate_next;
 
   // Switch the coefficients in force at a slot boundary
-  // While the divided domain is in reset the shadow set is zero, so loading it clears the active set.
-  always_ff @(posedge clk_smp) begin
-    if (!smp_rst_n || switch_load) begin
-      active_set <= shadow_set;
-    end else if (switch_update) begin
-      active_set <= pending_set;
+  // The set is clocked from clk_core, only at a slot edge where it changes, which keeps the
+  // clk_smp tree to its one gate. It holds the complement for its readers, and with both
+  // switches low in reset it loads zero.
+  logic              active_clock;
+  logic [23:0][47:0] active_inverted;
+
+  clock_gate u_active_gate (
+    .clk         (clk_core),
+    .enable      ((phase == 2'd3) & (~smp_rst_n | switch_load | switch_update)),
+    .test_enable (scan_mode),
+    .gated_clk   (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    for (int i = 0; i < 24; i++) begin
+      active_inverted[i] <= ~(({48{switch_load}} & shadow_set[i]) | ({48{switch_update & ~switch_load}} & pending_set[i]));
     end
   end
+
+  assign active_set = ~active_inverted;
 
   // Step through the four tap groups of a sample, one select copy per tap
   always_ff @(posedge clk_core) begin

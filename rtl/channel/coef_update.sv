@@ -5,6 +5,7 @@ module coef_update #(
 ) (
   input  logic                         clk_half,
   input  logic                         half_rst_n,
+  input  logic                         scan_mode,
   input  logic [1:0]                   phase,
   input  logic [5:0]                   slot_count,
   input  logic                         window_valid,
@@ -59,6 +60,7 @@ module coef_update #(
   logic [4:0]              stage_index;
   logic [4:0]              pop_index;
   logic [1:0][23:0]        stage_rounded;
+  logic [47:0]             stage_coefficient;
   logic [1:0][23:0]        rounded;
   logic [1:0][23:0]        updated;
   logic [1:0]              clipped;
@@ -71,19 +73,33 @@ module coef_update #(
   assign slot_edge = (phase == 2'd3);
 
   // Write the shadow set; address 23 requests the switch
+  // Each word is clocked only when written, and the coefficient words hold their complement
+  // for their readers, so no register needs a hold path or an output inverter.
+  for (genvar i = 0; i < 24; i++) begin : g_shadow
+    logic        shadow_clock;
+    logic [47:0] shadow_inverted;
+
+    clock_gate u_shadow_gate (
+      .clk         (clk_half),
+      .enable      ((coef_valid & (coef_addr == 5'(i))) | ~half_rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (shadow_clock)
+    );
+
+    always_ff @(posedge shadow_clock) begin
+      shadow_inverted <= ~({coef_data[55:32], coef_data[23:0]} & {48{half_rst_n}});
+    end
+
+    assign shadow_set[i] = ~shadow_inverted;
+  end
+
   always_ff @(posedge clk_half) begin
     if (!half_rst_n) begin
-      shadow_set  <= '0;
       switch_load <= 1'b0;
-    end else begin
-      if (coef_valid && coef_addr < 5'd24) begin
-        shadow_set[coef_addr] <= {coef_data[55:32], coef_data[23:0]};
-      end
-      if (coef_valid && coef_addr == 5'd23) begin
-        switch_load <= 1'b1;
-      end else if (slot_edge) begin
-        switch_load <= 1'b0;
-      end
+    end else if (coef_valid && coef_addr == 5'd23) begin
+      switch_load <= 1'b1;
+    end else if (slot_edge) begin
+      switch_load <= 1'b0;
     end
   end
 
@@ -248,15 +264,18 @@ module coef_update #(
     end
   end
 
+  // Read the coefficient in force with the step, or for a read-back when idle
+  assign coef_select = pop ? pop_index : coef_index;
+
   always_ff @(posedge clk_half) begin
     if (pop) begin
-      stage_index   <= pop_index;
-      stage_rounded <= rounded;
+      stage_index       <= pop_index;
+      stage_rounded     <= rounded;
+      stage_coefficient <= coef_word;
     end
   end
 
   // Add to the coefficient in force and saturate
-  assign coef_select = stage_valid ? stage_index : coef_index;
 
   always_comb begin
     coef_word = 48'd0;
@@ -270,7 +289,7 @@ module coef_update #(
   for (genvar c = 0; c < 2; c++) begin : g_add
     logic [24:0] wide;
 
-    assign wide = {coef_word[24*c+23], coef_word[24*c +: 24]} + {stage_rounded[c][23], stage_rounded[c]};
+    assign wide = {stage_coefficient[24*c+23], stage_coefficient[24*c +: 24]} + {stage_rounded[c][23], stage_rounded[c]};
 
     always_comb begin
       if (wide[24] != wide[23]) begin
@@ -283,10 +302,22 @@ module coef_update #(
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    if (stage_valid) begin
-      pending_set[stage_index] <= {updated[1], updated[0]};
+  for (genvar i = 0; i < 24; i++) begin : g_pending
+    logic        pending_clock;
+    logic [47:0] pending_inverted;
+
+    clock_gate u_pending_gate (
+      .clk         (clk_half),
+      .enable      (stage_valid & (stage_index == 5'(i))),
+      .test_enable (scan_mode),
+      .gated_clk   (pending_clock)
+    );
+
+    always_ff @(posedge pending_clock) begin
+      pending_inverted <= ~{updated[1], updated[0]};
     end
+
+    assign pending_set[i] = ~pending_inverted;
   end
 
   always_ff @(posedge clk_half) begin

@@ -98,6 +98,7 @@ module pimc_channel #(
     .clk_core      (clk_core),
     .clk_smp       (clk_smp),
     .smp_rst_n     (smp_rst_n),
+    .scan_mode     (scan_mode),
     .phase         (phase),
     .taps          (taps),
     .shadow_set    (shadow_set),
@@ -181,6 +182,7 @@ module pimc_channel #(
   ) u_coef_update (
     .clk_half       (clk_half),
     .half_rst_n     (half_rst_n),
+    .scan_mode      (scan_mode),
     .phase          (phase),
     .slot_count     (slot_count),
     .window_valid   (window_valid),

@@ -22,7 +22,8 @@ module sign_corr_array #(
   localparam int GROUP_LANES = 4;
   localparam int GROUPS      = (LAGS + GROUP_LANES - 1) / GROUP_LANES;
   localparam int LINE        = LAGS + 3;
-  localparam int WORD_WIDTH  = 2 * PART_WIDTH;
+  localparam int WORD_WIDTH  = 2 * PART_WIDTH + 2;
+  localparam int LOW         = PART_WIDTH / 2;
 
   logic                       capture_enable;
   logic [1:0][7:0]            capture;
@@ -142,9 +143,15 @@ module sign_corr_array #(
     end
   end
 
-  // Drain words 0, 1 and 2 of the chains, one address per half-rate cycle
+  // Drain words 0, 1 and 2 of the chains, one address per half-rate cycle, adding each part's
+  // pending carry into its high part
   for (genvar m = 0; m < 3; m++) begin : g_tail
-    assign dump_words[m] = shadow_words[m];
+    for (genvar c = 0; c < 2; c++) begin : g_part
+      logic [PART_WIDTH:0] held;
+
+      assign held = shadow_words[m][(PART_WIDTH+1)*c +: PART_WIDTH+1];
+      assign dump_words[m][PART_WIDTH*c +: PART_WIDTH] = {held[PART_WIDTH:LOW+1] + (PART_WIDTH-LOW)'(held[LOW]), held[LOW-1:0]};
+    end
   end
 
   // The sign copies hold from their clk_smp launch to the capture edge
