@@ -117,9 +117,10 @@ module acc_bank #(
     end
   end
 
+  // The partial sums are held inverted, for the adder to read the registers' inverted outputs
   always_ff @(posedge clk_half) begin
     add_address <= dump_address;
-    part_hold   <= dump_words;
+    part_hold   <= ~dump_words;
   end
 
   // Clear all addresses, by command and after reset
@@ -183,7 +184,7 @@ module acc_bank #(
     for (genvar c = 0; c < 2; c++) begin : g_part
       logic [32:0] wide;
 
-      assign wide = {old[c][31], old[c]} + 33'(signed'(part_hold[m][W*c +: W]));
+      assign wide = {old[c][31], old[c]} + 33'(signed'(~part_hold[m][W*c +: W]));
 
       always_comb begin
         if (wide[32] != wide[31]) begin

@@ -5,6 +5,7 @@ module basis_delay #(
   input  logic               clk_core,
   input  logic               clk_smp,
   input  logic               smp_rst_n,
+  input  logic               scan_mode,
   input  logic [1:0]         phase,
   input  logic [191:0]       basis_data,
   input  logic               basis_valid,
@@ -14,18 +15,20 @@ module basis_delay #(
 
   localparam int LAST_BASE = LAGS - 3;
 
-  logic               capture_enable;
+  logic               capture_clock;
   logic [7:0][23:0]   capture;
 
-  // Capture the broadcast two core cycles after its launch
-  always_ff @(posedge clk_core) begin
-    capture_enable <= (phase == 2'd0);
-  end
+  // Capture the broadcast two core cycles after its launch, on a gated clk_core that only has
+  // that edge, so the capture needs no hold path
+  clock_gate u_capture_gate (
+    .clk         (clk_core),
+    .enable      (phase == 2'd1),
+    .test_enable (scan_mode),
+    .gated_clk   (capture_clock)
+  );
 
-  always_ff @(posedge clk_core) begin
-    if (capture_enable) begin
-      capture <= basis_valid ? basis_data : 192'd0;
-    end
+  always_ff @(posedge capture_clock) begin
+    capture <= basis_valid ? basis_data : 192'd0;
   end
 
   // Build one line per term
@@ -92,6 +95,6 @@ module basis_delay #(
   end
 
   // The broadcast holds from its clk_smp launch to the capture edge
-  assert property (@(posedge clk_core) capture_enable |-> $stable(basis_data) && $stable(basis_valid));
+  assert property (@(posedge clk_core) (phase == 2'd1) |-> $stable(basis_data) && $stable(basis_valid));
 
 endmodule

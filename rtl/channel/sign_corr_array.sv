@@ -7,6 +7,7 @@ module sign_corr_array #(
   input  logic                         clk_half,
   input  logic                         clk_smp,
   input  logic                         smp_rst_n,
+  input  logic                         scan_mode,
   input  logic [1:0]                   phase,
   input  logic [15:0]                  basis_sign_a,
   input  logic [15:0]                  basis_sign_b,
@@ -25,24 +26,35 @@ module sign_corr_array #(
   localparam int WORD_WIDTH  = 2 * PART_WIDTH + 2;
   localparam int LOW         = PART_WIDTH / 2;
 
-  logic                       capture_enable;
+  logic                       capture_clock;
+  logic                       sweep_clock;
   logic [1:0][7:0]            capture;
   logic [1:0][LINE-1:0][7:0]  line;
   logic [WORD_WIDTH-1:0]      shadow_words [WORDS];
   logic [16:0]                sum_term;
   logic [16:0]                difference_term;
 
-  // Capture the sign copies: A for terms 0 to 3, B for terms 4 to 7
-  always_ff @(posedge clk_core) begin
-    capture_enable <= (phase == 2'd0);
+  // Capture the sign copies, A for terms 0 to 3 and B for terms 4 to 7, on the edge where the
+  // phase steps from 1 to 2
+  clock_gate u_capture_gate (
+    .clk         (clk_core),
+    .enable      (phase == 2'd1),
+    .test_enable (scan_mode),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    capture[0] <= basis_valid ? basis_sign_a[7:0] : 8'd0;
+    capture[1] <= basis_valid ? basis_sign_b[15:8] : 8'd0;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (capture_enable) begin
-      capture[0] <= basis_valid ? basis_sign_a[7:0] : 8'd0;
-      capture[1] <= basis_valid ? basis_sign_b[15:8] : 8'd0;
-    end
-  end
+  // Clock the residual copies one core cycle after the slot edge
+  clock_gate u_sweep_gate (
+    .clk         (clk_core),
+    .enable      (phase == 2'd0),
+    .test_enable (scan_mode),
+    .gated_clk   (sweep_clock)
+  );
 
   // Delay the signs once a slot
   // The lanes sweep the residual of sample n from the second core edge of slot n + 5, when
@@ -72,12 +84,14 @@ module sign_corr_array #(
 
       // Copy the residual and controls for four lanes
       // The copy loads one core cycle after the slot edge, and the lanes sweep the four terms
-      // from then on, so the sweep ends one cycle after the next slot edge.
+      // from then on, so the sweep ends one cycle after the next slot edge. The copies hold the
+      // complement, which the lanes read from the registers' inverted outputs.
+      always_ff @(posedge sweep_clock) begin
+        sum_copy        <= ~sum_term;
+        difference_copy <= ~difference_term;
+      end
+
       always_ff @(posedge clk_core) begin
-        if (phase == 2'd0) begin
-          sum_copy        <= sum_term;
-          difference_copy <= difference_term;
-        end
         term_copy <= phase + 2'd1;
       end
 
@@ -129,8 +143,8 @@ module sign_corr_array #(
           ) u_lane (
             .clk_core        (clk_core),
             .clk_half        (clk_half),
-            .sum_term        (sum_copy),
-            .difference_term (difference_copy),
+            .sum_term        (~sum_copy),
+            .difference_term (~difference_copy),
             .signs           (line[h][J+3]),
             .term            (term_copy),
             .first_slot      (first_slot),
@@ -155,6 +169,6 @@ module sign_corr_array #(
   end
 
   // The sign copies hold from their clk_smp launch to the capture edge
-  assert property (@(posedge clk_core) capture_enable |-> $stable(basis_sign_a) && $stable(basis_sign_b));
+  assert property (@(posedge clk_core) (phase == 2'd1) |-> $stable(basis_sign_a) && $stable(basis_sign_b));
 
 endmodule
