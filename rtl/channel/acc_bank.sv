@@ -64,7 +64,6 @@ module acc_bank #(
   read_kind_t            request_kind;
   logic [1:0]            request_macro;
   logic [63:0]           coef_hold;
-  logic [14:0]           address_product;
   logic [5:0]            word_address;
   logic [1:0]            word_macro;
 
@@ -221,9 +220,8 @@ module acc_bank #(
     end
   end
 
-  // Split a read-back word into macro and address
-  assign address_product = 15'(request_address) * 15'd171;
-  assign word_address    = address_product[14:9];
+  // Split a read-back word into macro and address; 171 / 512 divides by 3 below 256
+  assign word_address    = 6'((15'(request_address) * 15'd171) >> 9);
   assign word_macro      = 2'(request_address - 8'(3 * word_address));
 
   // Issue a read-back when the read ports and write ports are free

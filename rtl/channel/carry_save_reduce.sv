@@ -32,21 +32,21 @@ module carry_save_reduce #(
       logic [WIDTH-1:0] c;
       logic [WIDTH-1:0] d;
       logic [WIDTH-1:0] parity;
-      logic [WIDTH-1:0] carry_out;
+      logic [WIDTH-2:0] carry_out;
       logic [WIDTH-1:0] carry_in;
-      logic [WIDTH-1:0] carry;
+      logic [WIDTH-2:0] carry;
 
       assign a         = rows[4*g];
       assign b         = rows[4*g+1];
       assign c         = rows[4*g+2];
       assign d         = rows[4*g+3];
       assign parity    = (a ^ b) ^ (c ^ d);
-      assign carry_out = (a & b) | (a & c) | (b & c);
-      assign carry_in  = {carry_out[WIDTH-2:0], 1'b0};
-      assign carry     = (parity & carry_in) | (~parity & d);
+      assign carry_out = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+      assign carry_in  = {carry_out, 1'b0};
+      assign carry     = (parity[WIDTH-2:0] & carry_in[WIDTH-2:0]) | (~parity[WIDTH-2:0] & d[WIDTH-2:0]);
 
       assign next_rows[2*g]   = parity ^ carry_in;
-      assign next_rows[2*g+1] = {carry[WIDTH-2:0], 1'b0};
+      assign next_rows[2*g+1] = {carry, 1'b0};
     end
 
     // Add three leftover rows into two, or pass one or two

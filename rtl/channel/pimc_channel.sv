@@ -51,7 +51,8 @@ module pimc_channel #(
   logic                         switch_load;
   logic                         switch_update;
   logic [31:0]                  estimate;
-  logic [31:0]                  residual;
+  logic [16:0]                  residual_sum;
+  logic [16:0]                  residual_difference;
   logic [5:0]                   slot_count;
   logic                         window_valid;
   logic                         window_counted;
@@ -111,47 +112,49 @@ module pimc_channel #(
   );
 
   rx_path u_rx_path (
-    .clk_smp         (clk_smp),
-    .smp_rst_n       (smp_rst_n),
-    .divided_release (divided_release),
-    .rx_in_tdata     (rx_in_tdata),
-    .rx_in_tvalid    (rx_in_tvalid),
-    .rx_in_tready    (rx_in_tready),
-    .rx_out_tdata    (rx_out_tdata),
-    .rx_out_tvalid   (rx_out_tvalid),
-    .rx_tap_data     (rx_tap_data),
-    .rx_tap_valid    (rx_tap_valid),
-    .estimate        (estimate),
-    .residual        (residual),
-    .slot_count      (slot_count),
-    .window_valid    (window_valid),
-    .window_counted  (window_counted),
-    .window_tracked  (window_tracked),
-    .cfg_corr_en     (cfg_corr_en),
-    .cfg_track_en    (cfg_track_en),
-    .overflow_flag   (overflow_flag),
-    .coef_sat_flag   (coef_sat_flag),
-    .bank_busy       (bank_busy),
-    .status          (status)
+    .clk_smp             (clk_smp),
+    .smp_rst_n           (smp_rst_n),
+    .divided_release     (divided_release),
+    .rx_in_tdata         (rx_in_tdata),
+    .rx_in_tvalid        (rx_in_tvalid),
+    .rx_in_tready        (rx_in_tready),
+    .rx_out_tdata        (rx_out_tdata),
+    .rx_out_tvalid       (rx_out_tvalid),
+    .rx_tap_data         (rx_tap_data),
+    .rx_tap_valid        (rx_tap_valid),
+    .estimate            (estimate),
+    .residual_sum        (residual_sum),
+    .residual_difference (residual_difference),
+    .slot_count          (slot_count),
+    .window_valid        (window_valid),
+    .window_counted      (window_counted),
+    .window_tracked      (window_tracked),
+    .cfg_corr_en         (cfg_corr_en),
+    .cfg_track_en        (cfg_track_en),
+    .overflow_flag       (overflow_flag),
+    .coef_sat_flag       (coef_sat_flag),
+    .bank_busy           (bank_busy),
+    .status              (status)
   );
 
   sign_corr_array #(
     .LANES      (LANES),
     .PART_WIDTH (PART_WIDTH)
   ) u_sign_corr_array (
-    .clk_core     (clk_core),
-    .clk_half     (clk_half),
-    .clk_smp      (clk_smp),
-    .smp_rst_n    (smp_rst_n),
-    .scan_mode    (scan_mode),
-    .phase        (phase),
-    .basis_sign_a (basis_sign_a),
-    .basis_sign_b (basis_sign_b),
-    .basis_valid  (basis_valid),
-    .residual     (residual),
-    .slot_count   (slot_count),
-    .window_valid (window_valid),
-    .dump_words   (dump_words)
+    .clk_core            (clk_core),
+    .clk_half            (clk_half),
+    .clk_smp             (clk_smp),
+    .smp_rst_n           (smp_rst_n),
+    .scan_mode           (scan_mode),
+    .phase               (phase),
+    .basis_sign_a        (basis_sign_a),
+    .basis_sign_b        (basis_sign_b),
+    .basis_valid         (basis_valid),
+    .residual_sum        (residual_sum),
+    .residual_difference (residual_difference),
+    .slot_count          (slot_count),
+    .window_valid        (window_valid),
+    .dump_words          (dump_words)
   );
 
   acc_bank #(

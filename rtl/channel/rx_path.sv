@@ -11,7 +11,8 @@ module rx_path (
   output logic [31:0] rx_tap_data,
   output logic        rx_tap_valid,
   input  logic [31:0] estimate,
-  output logic [31:0] residual,
+  output logic [16:0] residual_sum,
+  output logic [16:0] residual_difference,
   output logic [5:0]  slot_count,
   output logic        window_valid,
   output logic        window_counted,
@@ -30,6 +31,7 @@ module rx_path (
   logic        valid_delay2;
   logic        valid_delay3;
   logic        valid_delay4;
+  logic [31:0] residual;
   logic        residual_valid;
   logic [16:0] difference_i;
   logic [16:0] difference_q;
@@ -99,6 +101,17 @@ module rx_path (
     end else begin
       residual       <= valid_delay4 ? {corrected_q, corrected_i} : 32'd0;
       residual_valid <= valid_delay4;
+    end
+  end
+
+  // Form rI + rQ and rI - rQ for the correlation lanes, zero when missing
+  always_ff @(posedge clk_smp) begin
+    if (!smp_rst_n || !valid_delay4) begin
+      residual_sum        <= 17'd0;
+      residual_difference <= 17'd0;
+    end else begin
+      residual_sum        <= {corrected_i[15], corrected_i} + {corrected_q[15], corrected_q};
+      residual_difference <= {corrected_i[15], corrected_i} - {corrected_q[15], corrected_q};
     end
   end
 

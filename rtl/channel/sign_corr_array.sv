@@ -12,7 +12,8 @@ module sign_corr_array #(
   input  logic [15:0]                  basis_sign_a,
   input  logic [15:0]                  basis_sign_b,
   input  logic                         basis_valid,
-  input  logic [31:0]                  residual,
+  input  logic [16:0]                  residual_sum,
+  input  logic [16:0]                  residual_difference,
   input  logic [5:0]                   slot_count,
   input  logic                         window_valid,
   output logic [2:0][2*PART_WIDTH-1:0] dump_words
@@ -31,8 +32,6 @@ module sign_corr_array #(
   logic [1:0][7:0]            capture;
   logic [1:0][LINE-1:0][7:0]  line;
   logic [WORD_WIDTH-1:0]      shadow_words [WORDS];
-  logic [16:0]                sum_term;
-  logic [16:0]                difference_term;
 
   // Capture the sign copies, A for terms 0 to 3 and B for terms 4 to 7, on the edge where the
   // phase steps from 1 to 2
@@ -69,10 +68,6 @@ module sign_corr_array #(
     end
   end
 
-  // Form rI + rQ and rI - rQ once for all lanes
-  assign sum_term        = {residual[15], residual[15:0]} + {residual[31], residual[31:16]};
-  assign difference_term = {residual[15], residual[15:0]} - {residual[31], residual[31:16]};
-
   // Build the west (h = 0) and east (h = 1) halves
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -87,8 +82,8 @@ module sign_corr_array #(
       // from then on, so the sweep ends one cycle after the next slot edge. The copies hold the
       // complement, which the lanes read from the registers' inverted outputs.
       always_ff @(posedge sweep_clock) begin
-        sum_copy        <= ~sum_term;
-        difference_copy <= ~difference_term;
+        sum_copy        <= ~residual_sum;
+        difference_copy <= ~residual_difference;
       end
 
       always_ff @(posedge clk_core) begin
