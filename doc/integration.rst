@@ -120,8 +120,8 @@ the ones on the ports in the same slot, and a gap never shifts one stream
 against the other.
 
 A lag counts slots from the TX port to the RX port. The canceller and the
-correlations cover lags 3 to 2 + ``LANES``/2, which is 3 to 22 at the planned
-40 lanes (the ``ID`` register gives ``LANES``). The front end must align TX
+correlations cover lags 3 to 2 + ``LANES``/2, which is 3 to 15 at the
+26 lanes built (the ``ID`` register gives ``LANES``). The front end must align TX
 and RX so that every PIM path that you want cancelled falls in this range.
 The shortest lag is 3 samples, so a PIM product that reaches the RX port
 fewer than 3 slots after its TX sample cannot be cancelled. Each term uses

@@ -31,8 +31,13 @@ Channel units: ``basis_delay``, ``sign_corr_array``, ``acc_bank``,
 ``coef_update``, ``canceller``, ``rx_path``, ``clock_gen`` and ``reset_sync``.
 
 The channel has one parameter, ``LANES`` (even, 16 to 48). The number of lags
-is ``L = LANES/2``. All figures below that depend on it are given for the
-default of 40 lanes (20 lags).
+is ``L = LANES/2``. It is set to 26 lanes (13 lags), the value that brings the
+channel nearest its planned 70,000 cells. The first synthesis of the channel
+gave 93,840 cells at the planned 40 lanes. A sweep of the completed channel RTL
+then gave 69,493 cells at 26 lanes and 71,937 at 28, against 87,812 at 40,
+because a lane costs about 1,150 cells rather than the planned 850. The top's
+own logic gave 31,131 cells, under its planned 36,000. All
+figures below that depend on ``L`` are given for 26 lanes.
 
 Number formats
 --------------
@@ -58,7 +63,7 @@ sample ``n`` enter in the same slot. A lag ``d`` counts slots from the TX port
 to the RX port, so the estimate for RX sample ``n`` at lag ``d`` uses TX
 sample ``n - d``.
 
-The lag range is ``d = 3`` to ``d = 2 + L`` (3 to 22 at 40 lanes). A lag is
+The lag range is ``d = 3`` to ``d = 2 + L`` (3 to 15 at 26 lanes). A lag is
 also named by its index ``j = d - 3``. Correlation lags and tap lags share
 this range.
 

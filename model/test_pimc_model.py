@@ -218,8 +218,9 @@ def test_read_back_map():
     channel = pm.ChannelModel()
     channel.sums = [(v, -v) for v in range(8 * channel.lags)]
     channel.coefs = [(i + 1, -(i + 1)) for i in range(pm.TAPS)]
-    assert channel.read_word(2 * channel.lags + 7) == (47, -47)
-    assert channel.read_word(8 * channel.lags - 1) == (159, -159)
+    last = 8 * channel.lags - 1
+    assert channel.read_word(2 * channel.lags + 7) == (2 * channel.lags + 7, -(2 * channel.lags + 7))
+    assert channel.read_word(last) == (last, -last)
     assert channel.read_word(8 * channel.lags) == (0, 0)
     assert channel.read_word(191) == (0, 0)
     assert channel.read_word(192) == (1, -1)

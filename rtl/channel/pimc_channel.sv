@@ -1,6 +1,6 @@
 // Channel partition
 module pimc_channel #(
-  parameter int LANES = 40
+  parameter int LANES = 26
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -1,6 +1,6 @@
 // Register file and read-back engines
 module axil_regs #(
-  parameter int LANES = 40
+  parameter int LANES = 26
 ) (
   input  logic         clk_half,
   input  logic         rst_half_n,

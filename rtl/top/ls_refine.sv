@@ -1,6 +1,6 @@
 // Least-squares refinement
 module ls_refine #(
-  parameter int LAGS = 20
+  parameter int LAGS = 13
 ) (
   input  logic         clk_half,
   input  logic         rst_half_n,

@@ -41,7 +41,7 @@ module pimc_top (
   output logic [39:0]  scan_out
 );
 
-  localparam int LANES = 40;
+  localparam int LANES = 26;
 
   // Clocks and resets
   logic       clk_root;
@@ -286,7 +286,9 @@ module pimc_top (
     .bus_rd_data  (bus_rd_data)
   );
 
-  ls_refine u_ls_refine (
+  ls_refine #(
+    .LAGS (LANES / 2)
+  ) u_ls_refine (
     .clk_half       (clk_half),
     .rst_half_n     (rst_half_n),
     .cmd_capture    (cmd_capture),
