@@ -109,7 +109,9 @@ address reads 0. At most one request is outstanding. A request waits while a
 dump or a clear uses the macros' read ports, so its latency varies.
 
 ``status`` bits: 0 overflow flag, 1 coefficient-saturation flag, 2 dump or
-clear in progress, 15:3 count of counted windows (wraps).
+clear in progress or pending, 15:3 count of counted windows (wraps, not
+cleared by the clear command). A read-back also waits while the coefficient
+update uses the coefficient read path.
 
 Register access
 ---------------

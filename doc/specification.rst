@@ -137,7 +137,8 @@ The windows are aligned to a slot counter. Slot 0 is the first slot after
 reset in which ``rx_in_tready`` is high. Window ``w`` covers slots ``64w`` to
 ``64w + 63``. A window is counted only if ``corr_en`` was set in its first
 slot and is still set at its end. ``corr_en`` takes effect at the next window
-boundary.
+boundary. The channel samples ``corr_en`` and ``track_en`` at the ``clk_smp``
+edges that end a window's first and its last slot.
 
 For every term ``t`` and lag index ``j`` the window's partial sum is
 
@@ -152,7 +153,10 @@ counted window, every partial sum is added to the long-term sum of its word in
 the accumulator macros. Word ``v`` is in macro ``v mod 3`` at address ``v div
 3``. Each long-term sum saturates its I and Q parts separately at 32 bits.
 Any saturation sets the channel's sticky overflow flag. The clear command
-sets every word to 0 and clears the overflow flag. After reset the channel
+sets every word to 0 and clears the overflow flag. It does not change the
+count of counted windows. A clear that arrives after a window's last slot but
+before its dump has started drops that window's sums. A clear that arrives
+during a dump waits for the dump to finish and then clears everything. After reset the channel
 clears its macros by itself, and reads of the sums wait until that is done.
 
 Coefficient update
@@ -274,8 +278,11 @@ Reset behaviour of the dividers:
   ``clk_core`` cycles, so every divided domain has seen at least two edges of
   its own clock. Each divided domain then leaves reset on an edge of its own
   clock.
-* A channel keeps both gates closed while ``rst_core_n`` is low and until it
-  has seen ``div_sync`` once after ``rst_core_n`` rose. Its divided domains
+* A channel lets its gates run for four more ``clk_core`` cycles after
+  ``rst_core_n`` falls, so that its divided registers take the reset, and then
+  keeps both gates closed while ``rst_core_n`` is low and until it has seen
+  ``div_sync`` once after ``rst_core_n`` rose. The extra edges are in phase
+  with the top's counter and of full length. Its divided domains
   leave reset after 16 more ``clk_core`` cycles, each on its own edge.
 
 In shift mode (``scan_mode`` high) both gates pass ``scan_clk``, the counters
