@@ -44,7 +44,9 @@ module basis_gen (
   end
 
   // Form term k and term k+4 of pair k
-  basis_term u_self_term (
+  basis_term #(
+    .CARRY_SAVE (1'b1)
+  ) u_self_term (
     .clk    (clk_root),
     .enable (1'b1),
     .xa     (operand),
@@ -53,7 +55,9 @@ module basis_gen (
     .term   (self_term)
   );
 
-  basis_term u_cross_term (
+  basis_term #(
+    .CARRY_SAVE (1'b1)
+  ) u_cross_term (
     .clk    (clk_root),
     .enable (1'b1),
     .xa     (operand),
