@@ -42,7 +42,7 @@ module top_reset (
     end else begin
       rst_core_n   <= (stretch_count >= 6'd15);
       half_release <= (stretch_count >= 6'd32);
-      smp_release  <= (stretch_count >= 6'd28);
+      smp_release  <= (stretch_count >= 6'd32);
     end
   end
 
