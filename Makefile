@@ -34,6 +34,7 @@ BLACKBOX_pimc_top = pimc_channel
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 .PHONY: all channel top synth-channel synth-top floorplan-channel floorplan-top place-channel place-top \
+  cts-channel \
   views-channel early-channel early-top check-floorplan check-floorplan-channel check-floorplan-top \
   clean-channel clean-top
 
@@ -47,6 +48,7 @@ floorplan-channel: $(CHANNEL)/2_floorplan.odb
 floorplan-top: $(TOP)/2_floorplan.odb
 place-channel: $(CHANNEL)/3_place.odb
 place-top: $(TOP)/3_place.odb
+cts-channel: $(CHANNEL)/4_cts.odb
 
 # Synthesis
 $(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.flow.sdc constraints/%.func.sdc $$(RTL_$$*)
@@ -67,6 +69,12 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/common/floorplan.tcl flow/
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/common/place.tcl flow/common/report.tcl $(FLOW_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/place.tcl 2>&1 | tee $(@D)/3_place.log
+
+# Clock tree, routing, a timing ECO on the routed database, and fill
+STAGE_COMMON = flow/common/corners.tcl flow/common/report.tcl $(FLOW_COMMON)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/common/cts.tcl flow/$$*/clock.tcl $(STAGE_COMMON)
+	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/cts.tcl 2>&1 | tee $(@D)/4_cts.log
 
 # Channel views for the top, one corner a session; the slow one also writes the abstract
 views-channel: $(foreach corner,SS TT FF,$(CHANNEL_VIEWS)/pimc_channel_$(corner).lib)
