@@ -34,7 +34,7 @@ BLACKBOX_pimc_top = pimc_channel
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 .PHONY: all channel top synth-channel synth-top floorplan-channel floorplan-top place-channel place-top \
-  cts-channel \
+  cts-channel route-channel eco-channel \
   views-channel early-channel early-top check-floorplan check-floorplan-channel check-floorplan-top \
   clean-channel clean-top
 
@@ -49,6 +49,8 @@ floorplan-top: $(TOP)/2_floorplan.odb
 place-channel: $(CHANNEL)/3_place.odb
 place-top: $(TOP)/3_place.odb
 cts-channel: $(CHANNEL)/4_cts.odb
+route-channel: $(CHANNEL)/5_2_route.odb
+eco-channel: $(CHANNEL)/5_3_eco.odb
 
 # Synthesis
 $(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.flow.sdc constraints/%.func.sdc $$(RTL_$$*)
@@ -75,6 +77,12 @@ STAGE_COMMON = flow/common/corners.tcl flow/common/report.tcl $(FLOW_COMMON)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/common/cts.tcl flow/$$*/clock.tcl $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/cts.tcl 2>&1 | tee $(@D)/4_cts.log
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/4_cts.odb flow/common/route.tcl $(STAGE_COMMON)
+	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/route.tcl 2>&1 | tee $(@D)/5_route.log
+
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/$$*/eco.tcl $(STAGE_COMMON)
+	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/$*/eco.tcl 2>&1 | tee $(@D)/5_3_eco.log
 
 # Channel views for the top, one corner a session; the slow one also writes the abstract
 views-channel: $(foreach corner,SS TT FF,$(CHANNEL_VIEWS)/pimc_channel_$(corner).lib)
