@@ -34,7 +34,7 @@ BLACKBOX_pimc_top = pimc_channel
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 .PHONY: all channel top synth-channel synth-top floorplan-channel floorplan-top place-channel place-top \
-  cts-channel route-channel eco-channel \
+  cts-channel route-channel eco-channel finish-channel gds-channel \
   views-channel early-channel early-top check-floorplan check-floorplan-channel check-floorplan-top \
   clean-channel clean-top
 
@@ -51,6 +51,8 @@ place-top: $(TOP)/3_place.odb
 cts-channel: $(CHANNEL)/4_cts.odb
 route-channel: $(CHANNEL)/5_2_route.odb
 eco-channel: $(CHANNEL)/5_3_eco.odb
+finish-channel: $(CHANNEL)/6_final.odb
+gds-channel: $(CHANNEL)/6_final.gds
 
 # Synthesis
 $(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.flow.sdc constraints/%.func.sdc $$(RTL_$$*)
@@ -83,6 +85,22 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/4_cts.odb flow/common/route.tcl $(STAGE_COM
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/$$*/eco.tcl $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/$*/eco.tcl 2>&1 | tee $(@D)/5_3_eco.log
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb flow/common/finish.tcl $(STAGE_COMMON)
+	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/finish.tcl 2>&1 | tee $(@D)/6_finish.log
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb ;
+
+# GDS merge of the routed DEF with the cells' drawn layouts; macros without one keep their abstract
+KLAYOUT ?= klayout
+MERGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MERGE_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/merge_gds.py
+	$(KLAYOUT) -zz -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd gds_file=$@ \
+	  -rd lef_files="$(MERGE_LEFS) $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  -rd gds_files="$(MERGE_GDS)" -rd allow_empty='fake.*' -r flow/common/merge_gds.py 2>&1 | tee $(@D)/6_gds.log
 
 # Channel views for the top, one corner a session; the slow one also writes the abstract
 views-channel: $(foreach corner,SS TT FF,$(CHANNEL_VIEWS)/pimc_channel_$(corner).lib)
