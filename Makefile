@@ -39,7 +39,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
   clean-channel clean-top
 
 all: channel top
-channel: place-channel
+channel: gds-channel views-channel
 top: place-top
 
 synth-channel: $(CHANNEL)/1_synth.v
@@ -102,14 +102,14 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/merge_gds.py
 	  -rd lef_files="$(MERGE_LEFS) $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	  -rd gds_files="$(MERGE_GDS)" -rd allow_empty='fake.*' -r flow/common/merge_gds.py 2>&1 | tee $(@D)/6_gds.log
 
-# Channel views for the top, one corner a session; the slow one also writes the abstract
+# Channel views for the top from the routed channel, one corner a session; the slow one also writes the abstract
 views-channel: $(foreach corner,SS TT FF,$(CHANNEL_VIEWS)/pimc_channel_$(corner).lib)
 
-$(CHANNEL_VIEWS)/pimc_channel_%.lib: $(CHANNEL)/3_place.odb flow/common/views.tcl flow/common/setup.tcl \
-    flow/pimc_channel/setup.tcl constraints/pimc_channel.func.sdc
+$(CHANNEL_VIEWS)/pimc_channel_%.lib: $(CHANNEL)/6_final.odb flow/common/views.tcl flow/common/corners.tcl \
+    flow/common/setup.tcl flow/pimc_channel/setup.tcl constraints/pimc_channel.func.sdc
 	@mkdir -p $(@D)
-	env FLOW_LEVEL=pimc_channel FLOW_RESULTS=$(CHANNEL) FLOW_CORNER=$* $(PNR) flow/common/views.tcl 2>&1 \
-	  | tee $(CHANNEL)/4_views_$*.log
+	env FLOW_LEVEL=pimc_channel FLOW_RESULTS=$(CHANNEL) FLOW_VIEW_CORNER=$* $(PNR) flow/common/views.tcl 2>&1 \
+	  | tee $(CHANNEL)/7_views_$*.log
 
 $(CHANNEL_VIEWS)/pimc_channel.lef: $(CHANNEL_VIEWS)/pimc_channel_SS.lib
 

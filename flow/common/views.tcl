@@ -2,7 +2,12 @@
 source flow/common/setup.tcl
 source flow/$level/setup.tcl
 
-read_db $results/3_place.odb
+# Time the routed level at the one corner of this view. Setup has read the
+# slow libraries, which serve as the cells' definition only.
+read_db $results/6_final.odb
+set corner $::env(FLOW_VIEW_CORNER)
+set scene_corners [list $corner]
+source flow/common/corners.tcl
 file mkdir $results/views
 
 # Read the functional constraints without their drivers, because the timing
@@ -14,13 +19,16 @@ set views_sdc $results/views/$level.views.sdc
 set copy [open $views_sdc w]
 puts $copy [join $lines \n]
 close $copy
-read_sdc $views_sdc
 
+# Count the port budgets from the built tree, on the extracted wires
+set ::clock_tree_built 1
+read_sdc $views_sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $results/6_final.spef
 
 # Write the timing model of this corner, and the abstract once
-write_timing_model -library_name ${level}_$corner $results/views/${level}_$corner.lib
+write_timing_model -scene $corner -library_name ${level}_$corner $results/views/${level}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
 }
