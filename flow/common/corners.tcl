@@ -1,8 +1,8 @@
 # Timing scenes
 
 # Read the other corners of every flavour beside the slow one that setup read.
-# The kit has two fast RVT files of the simple cells, and only the older one
-# matches the slow corner's arcs, so the oldest file of each group is taken.
+# The fast RVT simple cells stand under two file names, one a link to the
+# other, so only the first of each group is read.
 foreach corner $scene_corners {
   if {$corner eq "SS"} {
     continue
