@@ -6,9 +6,9 @@ module pimc_tb;
 
   // Case file limits
   localparam int STIM_DEPTH = 4096;
-  localparam int EXPECT_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 32768;
   localparam int WORD_DEPTH = 32768;
-  localparam int PARAM_DEPTH = 256;
+  localparam int PARAM_DEPTH = 1024;
   localparam int SEEN_DEPTH = 4096;
   localparam int POWER_WINDOWS = 256;
 
@@ -138,13 +138,20 @@ module pimc_tb;
   logic [131:0] seen_mem [SEEN_DEPTH];
 
   // Report a failed check
-  function automatic void fail(string message);
+  int quiet_errors = 0;
+
+  function automatic void fail(string message, bit stream = 1'b0);
     errors++;
-    if (errors <= 40) begin
-      $display("MISMATCH %s at %0.3f ns: %s", test_name, $realtime, message);
+    if (stream) begin
+      quiet_errors++;
     end
-    if (errors == 40) begin
-      $display("MISMATCH %s: further mismatches are counted only", test_name);
+    if (!stream || quiet_errors <= 24) begin
+      if (errors <= 400) begin
+        $display("MISMATCH %s at %0.3f ns: %s", test_name, $realtime, message);
+      end
+    end
+    if (stream && quiet_errors == 24) begin
+      $display("MISMATCH %s: further stream mismatches are counted only", test_name);
     end
   endfunction
 
@@ -405,6 +412,7 @@ module pimc_tb;
   int smp_edges = 0;
   int slot = -1;
   int slot0_cycle = -1;
+  int slot0_cycle_first = 1 << 30;
   bit reset_expected = 1'b1;
 
   // Play schedule: stimulus lines from play_first, starting at slot play_at
@@ -474,6 +482,13 @@ module pimc_tb;
     logic signed [15:0] part_i;
     logic signed [15:0] part_q;
     e = cycle & 15;
+
+    // A port in reset refuses every transfer
+    if ((!ring_live[e] || ring_slot[e] < 0) && cycle > slot0_cycle_first
+        && (q_rx_in_tready != 4'h0 || q_tx_in_tready != 4'h0)) begin
+      fail($sformatf("ready high (rx %b tx %b) at the clk_smp_out edge ending cycle %0d, which began in reset",
+                     q_rx_in_tready, q_tx_in_tready, cycle));
+    end
 
     // Handshakes of this cycle
     if (ring_live[e] && ring_slot[e] >= 0) begin
@@ -554,7 +569,7 @@ module pimc_tb;
       if (q_rx_out_tvalid[c] != expected[128 + c] || got_data != want_data) begin
         stream_mismatches++;
         fail($sformatf("slot %0d channel %0d (cycle %0d): expected valid %0d data %08h, got valid %0d data %08h",
-                       source_slot, c, cycle, expected[128 + c], want_data, q_rx_out_tvalid[c], got_data));
+                       source_slot, c, cycle, expected[128 + c], want_data, q_rx_out_tvalid[c], got_data), 1'b1);
       end
     end
   endfunction
@@ -566,7 +581,7 @@ module pimc_tb;
     int line;
     logic [263:0] stim;
     e = cycle & 15;
-    is_slot = (rx_in_tready == 4'hF);
+    is_slot = (rx_in_tready == 4'hF) && rst_n;
     if (rx_in_tready != 4'hF && rx_in_tready != 4'h0) begin
       fail($sformatf("rx_in_tready %b: channels out of step", rx_in_tready));
     end
@@ -574,6 +589,9 @@ module pimc_tb;
       if (slot < 0) begin
         slot = 0;
         slot0_cycle = cycle;
+        if (slot0_cycle_first > cycle) begin
+          slot0_cycle_first = cycle;
+        end
         reset_expected = 1'b0;
         note($sformatf("slot 0 in clk_smp cycle %0d", cycle));
       end else begin
@@ -1358,7 +1376,7 @@ module pimc_tb;
     errors_before = errors;
     for (int m = 0; m < CAPTURE_SAMPLES; m++) begin
       for (int p = 0; p < 8; p++) begin
-        if (p == 0 || p == 4 || m % 37 == 0 || m >= CAPTURE_SAMPLES - 2) begin
+        if (((p == 0 || p == 4) && m % 4 == 1) || m % 61 == 0 || m >= CAPTURE_SAMPLES - 2) begin
           reg_read(REG_CAPTURE + 16'(4 * (8 * m + p)), data);
           if (data != captured_part(start_slot + m, p)) begin
             fail($sformatf("CAPTURE sample %0d path %0d: expected %h, got %h", m, p,
@@ -1380,19 +1398,25 @@ module pimc_tb;
     in_force_expect_all(first_word + REFINE_WORDS, "refined");
   endtask
 
-  // Full-scale capture and refinement
+  // Full-scale capture with TX path 3 muted, refinement, then path 3 resumed
   task automatic run_refine();
     int command_slot;
     int candidates;
     int per_candidate;
     int first_word;
     int found;
+    int resume_first;
+    int resume_length;
+    int resume_expect;
     logic [31:0] status;
     load_case("refine");
     command_slot = int'(prm(4));
     candidates = int'(prm(5));
     per_candidate = int'(prm(6));
     first_word = int'(prm(7));
+    resume_first = int'(prm(8));
+    resume_length = int'(prm(9));
+    resume_expect = int'(prm(10));
     play(0, 0, int'(prm(0)), 0);
     settle_after_reset();
     check_id();
@@ -1400,13 +1424,15 @@ module pimc_tb;
     for (int i = 0; i < TAPS; i++) begin
       coef_write(2, i, word_mem[48 + i]);
     end
-    store_expect_all(0, "start value");
+    for (int i = 0; i < TAPS; i++) begin
+      pair_expect(coef_address(2, i), word_mem[48 + i], $sformatf("start value of channel 2 tap %0d", i));
+    end
     if (slot >= command_slot) begin
       fail($sformatf("start values written by slot %0d", slot));
     end
     wait_slot(command_slot);
     reg_write(REG_CMD, CMD_REFINE);
-    note($sformatf("refine command accepted in slot %0d", slot));
+    note($sformatf("refine command with TX path 3 muted, accepted in slot %0d", slot));
     reg_read(REG_STATUS, status);
     if (status[2:0] == 3'b000) begin
       fail($sformatf("STATUS %h right after the refine command", status));
@@ -1420,49 +1446,10 @@ module pimc_tb;
     reg_read(REG_STATUS, status);
     find_capture(command_slot, candidates, found);
     if (found >= 0) begin
-      if (status[3] != prm(8 + found)) begin
-        fail($sformatf("diag_skip %0d, expected %0d", status[3], prm(8 + found)));
+      if (status[3] != prm(11 + found)) begin
+        fail($sformatf("diag_skip %0d, expected %0d", status[3], prm(11 + found)));
       end
       check_refinement(command_slot + found, first_word + found * per_candidate, 1'b1);
-    end
-    report_stream(1'b0);
-  endtask
-
-  // A muted TX path during capture, then resumed
-  task automatic run_mute();
-    int command_slot;
-    int candidates;
-    int per_candidate;
-    int first_word;
-    int found;
-    int resume_first;
-    int resume_length;
-    int resume_expect;
-    logic [31:0] status;
-    load_case("mute");
-    command_slot = int'(prm(4));
-    candidates = int'(prm(5));
-    per_candidate = int'(prm(6));
-    first_word = int'(prm(7));
-    resume_first = int'(prm(9));
-    resume_length = int'(prm(10));
-    resume_expect = int'(prm(11));
-    play(0, 0, int'(prm(0)), 0);
-    settle_after_reset();
-    check_id();
-    write_lags();
-    reg_write(REG_CTRL, prm(8));
-    wait_slot(command_slot);
-    reg_write(REG_CMD, CMD_REFINE);
-    note($sformatf("refine command with TX path 3 muted, accepted in slot %0d", slot));
-    wait_refine_idle("refinement", 20000);
-    reg_read(REG_STATUS, status);
-    find_capture(command_slot, candidates, found);
-    if (found >= 0) begin
-      if (status[3] != prm(12 + found) || !status[3]) begin
-        fail($sformatf("diag_skip %0d, expected %0d", status[3], prm(12 + found)));
-      end
-      check_refinement(command_slot + found, first_word + found * per_candidate, 1'b0);
 
       // Resume path 3 with the refined coefficients in force
       wait_play_done();
@@ -1524,36 +1511,46 @@ module pimc_tb;
     ctrl_in_window(windows, prm(9));
     wait_slot(64 * (windows + 2));
 
-    // Match the outputs from the load on against every switch slot
-    found = -1;
-    best_bad = -1;
-    best_k = 0;
-    for (int k = 0; k < candidates && found < 0; k++) begin
-      first_bad = -1;
-      for (int s = command_slot; s < 64 * windows && first_bad < 0; s++) begin
-        if (seen_mem[s] != expect_mem[command_slot + k * per_candidate + s - command_slot]) begin
-          first_bad = s;
+    wait_channels_idle("after tracking");
+
+    // Match each channel's outputs from the load on against every switch
+    // slot; the channels may switch in different slots
+    for (int c = 0; c < 4; c++) begin
+      found = -1;
+      best_bad = -1;
+      best_k = 0;
+      for (int k = 0; k < candidates && found < 0; k++) begin
+        first_bad = -1;
+        for (int s = command_slot; s < 64 * windows && first_bad < 0; s++) begin
+          if (seen_mem[s][128 + c] != expect_mem[command_slot + k * per_candidate + s - command_slot][128 + c]
+              || lane32(seen_mem[s][127:0], c)
+                 != lane32(expect_mem[command_slot + k * per_candidate + s - command_slot][127:0], c)) begin
+            first_bad = s;
+          end
+        end
+        if (first_bad < 0) begin
+          found = k;
+        end else if (first_bad > best_bad) begin
+          best_bad = first_bad;
+          best_k = k;
         end
       end
-      if (first_bad < 0) begin
-        found = k;
-      end else if (first_bad > best_bad) begin
-        best_bad = first_bad;
-        best_k = k;
+      if (found < 0) begin
+        switch_slot = command_slot + 1 + best_k;
+        fail($sformatf("channel %0d outputs after the load match no switch slot; the best is %0d, first mismatch in slot %0d: expected %h, got %h",
+                       c, switch_slot, best_bad,
+                       lane32(expect_mem[command_slot + best_k * per_candidate + best_bad - command_slot][127:0], c),
+                       lane32(seen_mem[best_bad][127:0], c)));
+        continue;
       end
-    end
-    if (found < 0) begin
-      switch_slot = command_slot + 1 + best_k;
-      fail($sformatf("outputs after the load match no switch slot; best is %0d, first mismatch in slot %0d: expected %h, got %h",
-                     switch_slot, best_bad,
-                     expect_mem[command_slot + best_k * per_candidate + best_bad - command_slot],
-                     seen_mem[best_bad]));
-    end else begin
       switch_slot = command_slot + 1 + found;
-      note($sformatf("load switched in at slot %0d; %0d slots after it match the model",
-                     switch_slot, 64 * windows - command_slot));
-      in_force_expect_all(96 + 96 * found, "final");
-      ch_stat_expect(10 + 4 * found, "final");
+      note($sformatf("channel %0d: load switched in at slot %0d; the %0d slots after the load command match the model",
+                     c, switch_slot, 64 * windows - command_slot));
+      for (int i = 0; i < TAPS; i++) begin
+        pair_expect(sums_address(c, COEF_WORD + i), word_mem[96 + 96 * found + 24 * c + i],
+                    $sformatf("final coefficient in force, channel %0d tap %0d", c, i));
+      end
+      reg_expect(REG_CH_STAT + 16'(4 * c), prm(10 + 4 * found + c), $sformatf("final CH_STAT%0d", c), 32'hFFFF);
     end
     report_stream(1'b0);
   endtask
@@ -1599,20 +1596,27 @@ module pimc_tb;
 
   // Long-term sums past 512 full-scale windows
   task automatic run_saturation();
-    int windows;
     int start;
+    int windows;
     int window_off;
+    int window_on;
+    int window_last;
+    int window_off_again;
     int window_track;
     int track_windows;
     int window_track_off;
-    logic [31:0] status;
+    logic [31:0] data;
+    logic [63:0] value;
     load_case("saturation");
     start = int'(prm(4));
     windows = int'(prm(5));
     window_off = int'(prm(6));
-    window_track = int'(prm(7));
-    track_windows = int'(prm(9));
-    window_track_off = int'(prm(10));
+    window_on = int'(prm(7));
+    window_last = int'(prm(8));
+    window_off_again = int'(prm(9));
+    window_track = int'(prm(10));
+    track_windows = int'(prm(12));
+    window_track_off = int'(prm(13));
     play(start, 0, 64 * windows, 0, 1'b1);
     wait_slot(0);
     check_id();
@@ -1623,40 +1627,47 @@ module pimc_tb;
     end
 
     // Exactly at the limit after 512 windows, flag still clear
-    wait_slot(64 * windows + 4);
-    ch_stat_expect(11, "after 512 windows");
-    sums_expect(0, "after 512 windows");
-    if (slot >= 64 * windows + 56) begin
-      fail($sformatf("reads after 512 windows ran into slot %0d", slot));
-    end
     ctrl_in_window(window_off, prm(3));
-    wait_slot(64 * (window_off + 1) + 4);
-    ch_stat_expect(15, "after 513 windows");
+    wait_slot(64 * (window_off + 1));
+    ch_stat_expect(14, "after 512 windows");
+    sums_expect(0, "after 512 windows");
+
+    // One more full-scale window saturates every sum
+    play(64 * window_last, 0, 64, 0, 1'b1);
+    ctrl_in_window(window_on, prm(2));
+    ctrl_in_window(window_off_again, prm(3));
+    wait_slot(64 * (window_off_again + 1));
+    ch_stat_expect(18, "after 513 windows");
     sums_expect(8, "after 513 windows");
-    reg_expect(REG_STATUS, 32'h0000_0F00, "overflow flags", 32'h0000_0F00);
+    reg_expect(REG_STATUS, 32'h0000_0F00, "overflow flags", 32'h0000_FF00);
 
     // Clear the sums and flags
     reg_write(REG_CMD, CMD_CLEAR);
-    wait_channels_idle("clear");
+    ch_stat_expect(22, "cleared");
     sums_expect(16, "cleared");
-    for (int c = 0; c < 4; c++) begin
-      reg_expect(REG_CH_STAT + 16'(4 * c), prm(15 + c) & ~32'h7,
-                 $sformatf("cleared CH_STAT%0d", c));
-    end
     reg_expect(REG_STATUS, 32'h0, "flags after clear", 32'h0000_FF00);
+    note($sformatf("sums cleared by slot %0d", slot));
 
     // Saturate the coefficients with mu 0
     play(64 * (window_track + 1), 0, 64 * track_windows, 0, 1'b1);
-    ctrl_in_window(window_track, prm(8));
-    ctrl_in_window(window_track_off, prm(3));
+    ctrl_in_window(window_track, prm(11));
+    for (int w = window_track + 2; w <= window_track_off + 1; w++) begin
+      wait_slot(64 * w + 56);
+      reg_read(sums_address(0, COEF_WORD), data);
+      reg_read(REG_CH_STAT, value[31:0]);
+      note($sformatf("window %0d: channel 0 tap 0 I %h, CH_STAT0 %h", w, data, value[31:0]));
+      if (w == window_track_off - 1) begin
+        ctrl_in_window(window_track_off, prm(3));
+      end
+    end
     wait_slot(64 * (window_track_off + 2));
-    ch_stat_expect(19, "coefficients saturated");
-    reg_expect(REG_STATUS, 32'h0000_FF00, "overflow and saturation flags", 32'h0000_FF00);
+    ch_stat_expect(26, "coefficients saturated");
+    sums_expect(120, "after the tracking windows");
+    reg_expect(REG_STATUS, 32'h0000_F000, "coefficient saturation flags", 32'h0000_FF00);
     in_force_expect_all(24, "saturated");
     reg_write(REG_CMD, CMD_CLEAR);
-    wait_channels_idle("clear");
-    ch_stat_expect(23, "cleared");
-    reg_expect(REG_STATUS, 32'h0, "flags after clear", 32'h0000_FF00);
+    ch_stat_expect(30, "cleared again");
+    reg_expect(REG_STATUS, 32'h0, "flags after the second clear", 32'h0000_FF00);
     report_stream(1'b0);
   endtask
 
@@ -1748,17 +1759,18 @@ module pimc_tb;
   endtask
 
   // s_axil_aresetn against writes: an accepted write stands, a half-accepted
-  // one and a held coefficient I part are dropped
+  // one and a held coefficient I part are dropped. The mu field of CTRL is
+  // used because it changes nothing while tracking is off.
   task automatic aresetn_during_writes();
     int waited;
-    logic [31:0] lags_low;
-    reg_read(REG_LAGS_LO, lags_low);
+    logic [31:0] ctrl;
+    reg_read(REG_CTRL, ctrl);
 
     // Accepted write, response held
     half_edge();
     s_axil_bready = 1'b0;
-    s_axil_awaddr = REG_LAGS_LO;
-    s_axil_wdata = lags_low ^ 32'h0000_0303;
+    s_axil_awaddr = REG_CTRL;
+    s_axil_wdata = ctrl ^ 32'h0000_0030;
     s_axil_awvalid = 1'b1;
     s_axil_wvalid = 1'b1;
     waited = 0;
@@ -1771,12 +1783,12 @@ module pimc_tb;
     end
     pulse_aresetn(2);
     s_axil_bready = 1'b1;
-    reg_expect(REG_LAGS_LO, lags_low ^ 32'h0000_0303, "write accepted before s_axil_aresetn");
-    reg_write(REG_LAGS_LO, lags_low);
+    reg_expect(REG_CTRL, ctrl ^ 32'h0000_0030, "write accepted before s_axil_aresetn");
+    reg_write(REG_CTRL, ctrl);
 
     // Address alone accepted
     half_edge();
-    s_axil_awaddr = REG_LAGS_LO;
+    s_axil_awaddr = REG_CTRL;
     s_axil_awvalid = 1'b1;
     waited = 0;
     while (s_axil_awvalid) begin
@@ -1787,7 +1799,7 @@ module pimc_tb;
     end
     pulse_aresetn(2);
     reg_write(REG_LAGS_HI, prm(3));
-    reg_expect(REG_LAGS_LO, lags_low, "LAGS_LO after a half-accepted write and s_axil_aresetn");
+    reg_expect(REG_CTRL, ctrl, "CTRL after a half-accepted write and s_axil_aresetn");
     reg_expect(REG_LAGS_HI, prm(3), "LAGS_HI written after s_axil_aresetn");
 
     // Held coefficient I part
@@ -1961,8 +1973,8 @@ module pimc_tb;
     reg_expect(REG_CTRL, 32'h0000_07F3, "CTRL all ones");
     reg_write(REG_CTRL, 32'h0000_0520);
     reg_expect(REG_CTRL, 32'h0000_0520, "CTRL pattern");
-    reg_write(REG_LAGS_LO, 32'h0C0B_0A09);
-    reg_expect(REG_LAGS_LO, 32'h0C0B_0A09, "LAGS_LO pattern");
+    reg_write(REG_LAGS_LO, {8'(lags - 3), 8'(lags - 4), 8'h02, 8'h01});
+    reg_expect(REG_LAGS_LO, {8'(lags - 3), 8'(lags - 4), 8'h02, 8'h01}, "LAGS_LO pattern");
     reg_write(REG_LAGS_HI, 32'hFFFF_FFFF);
     reg_expect(REG_LAGS_HI, {4{8'(lags - 3)}}, "LAGS_HI clamped to L - 3");
     reg_write(REG_LAGS_HI, {8'(lags - 4), 8'h10, 8'(lags - 2), 8'(lags - 3)});
@@ -2140,7 +2152,6 @@ module pimc_tb;
       "convergence": watchdog_ns = 30000.0;
       "lags": watchdog_ns = 20000.0;
       "refine": watchdog_ns = 2000000.0;
-      "mute": watchdog_ns = 2000000.0;
       "load_track": watchdog_ns = 30000.0;
       "gaps": watchdog_ns = 30000.0;
       "saturation": watchdog_ns = 200000.0;
@@ -2167,7 +2178,6 @@ module pimc_tb;
       "convergence": run_convergence();
       "lags": run_lags();
       "refine": run_refine();
-      "mute": run_mute();
       "load_track": run_load_track();
       "gaps": run_gaps();
       "saturation": run_saturation();

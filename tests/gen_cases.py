@@ -187,7 +187,7 @@ def common_params(case, slot_count):
 def case_workload(scale):
     """Fixed coefficients, then tracking, on a realistic PIM channel."""
     case = Case("workload")
-    start = 512
+    start = 1024
     stretch_fixed = 64 * scale
     stretch_track = 64 * scale
     length = stretch_fixed + stretch_track
@@ -365,56 +365,26 @@ def refine_candidates(case, slots, first_candidate, candidates, base_lags, start
 
 
 def case_refine():
-    """Full-scale 512-sample capture and refinement."""
+    """Full-scale 512-sample capture with TX path 3 muted, refinement, then path 3 resumed."""
     case = Case("refine")
-    command_slot = 128
-    candidates = 25
-    length = command_slot + candidates + pm.CAPTURE_SAMPLES + 16
-    sweeps = 3
-    tx = pm.full_scale_tx(length, seed=401)
-    true_coefs = [pm.random_coefs(410 + c, magnitude=1 << 19) for c in range(4)]
-    slots = pim_slots(tx, true_coefs, SPREAD_LAGS, noise_seed=420, noise_rms=2000.0)
-    case.stim = slots
-    start_coefs = [list(NO_COEFS) for _ in range(4)]
-    start_coefs[2] = [((i * 40961) % 65536 - 32768, (i * 17) - 200) for i in range(pm.TAPS)]
-
-    model = pm.PimcModel(LANES)
-    model.configure(base_lags=SPREAD_LAGS)
-    outputs = run_model(model, slots)
-    case.expect_outputs(outputs)
-
-    common_params(case, length)
-    add_lags(case, SPREAD_LAGS)
-    case.param("slot of CMD refine", command_slot)
-    case.param("capture start candidates from the CMD slot", candidates)
-    case.param("words per candidate", 768 + 96)
-    case.param("first word of the candidates", 96)
-    add_coef_words(case, "start values", start_coefs)
-    skips, _ = refine_candidates(case, slots, command_slot, candidates, SPREAD_LAGS,
-                                 start_coefs, sweeps)
-    for k, skip in enumerate(skips):
-        case.param(f"candidate {k} diag_skip", skip)
-    case.write()
-
-
-def case_mute():
-    """TX path 3 muted during capture, then resumed."""
-    case = Case("mute")
-    command_slot = 64
+    command_slot = 512
     candidates = 25
     length = command_slot + candidates + pm.CAPTURE_SAMPLES + 16
     resume_length = 256
-    sweeps = 1
-    tx = pm.random_tx(length + resume_length, seed=501, rms=16000.0)
+    sweeps = 3
+    tx = pm.full_scale_tx(length + resume_length, seed=401)
     muted = [(1, 1, 1, 0)] * length
-    true_coefs = [pm.random_coefs(510 + c) for c in range(4)]
-    generator = pm.random.Random(530)
-    muted_slots = pim_slots(tx[:length], true_coefs, SPREAD_LAGS, noise_seed=520,
-                            tx_valid=muted)
+    true_coefs = [pm.random_coefs(410 + c, magnitude=1 << 19) for c in range(4)]
+    generator = pm.random.Random(430)
+    muted_slots = pim_slots(tx[:length], true_coefs, SPREAD_LAGS, noise_seed=420,
+                            tx_valid=muted, noise_rms=2000.0)
     for slot in muted_slots:
         slot.tx = slot.tx[:3] + (garbage(generator),)
-    resume_slots = pim_slots(tx[length:], true_coefs, SPREAD_LAGS, noise_seed=540)
+    resume_slots = pim_slots(tx[length:], true_coefs, SPREAD_LAGS, noise_seed=440,
+                             noise_rms=2000.0)
     case.stim = muted_slots + resume_slots
+    start_coefs = [list(NO_COEFS) for _ in range(4)]
+    start_coefs[2] = [((i * 40961) % 65536 - 32768, (i * 17) - 200) for i in range(pm.TAPS)]
 
     model = pm.PimcModel(LANES)
     model.configure(base_lags=SPREAD_LAGS)
@@ -425,13 +395,13 @@ def case_mute():
     case.param("slot of CMD refine", command_slot)
     case.param("capture start candidates from the CMD slot", candidates)
     case.param("words per candidate", 768 + 96)
-    case.param("first word of the candidates", 0)
-    case.param("CTRL with one sweep", ctrl_word(sweeps=sweeps))
+    case.param("first word of the candidates", 96)
     case.param("first stimulus line of the resumed stretch", length)
     case.param("slots in the resumed stretch", resume_length)
     case.param("first expected line of the resumed stretch, candidate 0", length)
+    add_coef_words(case, "start values", start_coefs)
     skips, solutions_all = refine_candidates(case, muted_slots, command_slot, candidates,
-                                             SPREAD_LAGS, [NO_COEFS] * 4, sweeps)
+                                             SPREAD_LAGS, start_coefs, sweeps)
     for k, skip in enumerate(skips):
         case.param(f"candidate {k} diag_skip", skip)
         if not skip:
@@ -459,7 +429,7 @@ def case_load_track():
     windows = 14
     length = 64 * windows
     command_slot = 64 * 9 + 16
-    candidates = 48
+    candidates = 64
     mu = 1
     tx = pm.random_tx(length, seed=601, rms=16000.0)
     true_coefs = [pm.random_coefs(610 + c) for c in range(4)]
@@ -513,7 +483,7 @@ def case_load_track():
 def case_gaps():
     """Single-slot gaps on every TX and RX stream."""
     case = Case("gaps")
-    start = 448
+    start = 1024
     length = 768
     mu = 6
     tx = pm.random_tx(length, seed=701, rms=12000.0)
@@ -579,7 +549,7 @@ def case_gaps():
 def case_saturation():
     """Long-term sums past 512 full-scale windows, then coefficient saturation."""
     case = Case("saturation")
-    windows = 513
+    windows = 512
     start = 64
     coef_windows = 4
     # Full-scale RX against zero basis terms, whose signs all count as +1
@@ -587,13 +557,22 @@ def case_saturation():
     full = Slot(ZERO4, NO_VALID, levels, ALL_VALID)
     case.stim = [full]
 
+    # Windows of the schedule
     window_off = 1 + windows
-    window_track = window_off + 4
+    window_on = window_off + 4
+    window_last = window_on + 1
+    window_off_again = window_last + 1
+    window_track = window_off_again + 7
     window_track_off = window_track + 1 + coef_windows
+
     model = pm.PimcModel(LANES)
     events = {}
     configure_at(events, 0, corr_en=True)
     configure_at(events, window_off, corr_en=False)
+    configure_at(events, window_on, corr_en=True)
+    configure_at(events, window_off_again, corr_en=False)
+    configure_at(events, window_track, corr_en=True, track_en=True, mu=0)
+    configure_at(events, window_track_off, corr_en=False, track_en=False)
     checkpoints = {}
 
     def snapshot(label):
@@ -603,29 +582,27 @@ def case_saturation():
                 [ch.status() for ch in m.channels])
         return take
 
-    events.setdefault(64 * windows + 32, []).append(snapshot("before"))
-    events.setdefault(64 * (window_off + 1) + 32, []).append(snapshot("after"))
+    # The clear falls between the last reads and the tracking window
+    events.setdefault(64 * (window_off + 1) + 32, []).append(snapshot("before"))
+    events.setdefault(64 * (window_off_again + 1) + 32, []).append(snapshot("after"))
+    events.setdefault(64 * (window_track - 1), []).append(lambda m: m.clear())
+    events.setdefault(64 * (window_track - 1) + 1, []).append(snapshot("cleared"))
     t0 = time.time()
     run_model(model, [idle_slot()] * start, events)
     run_model(model, [full] * (64 * windows), events, first_slot=start)
-    tail = 64 * (window_off + 2) + 48 - (start + 64 * windows)
-    run_model(model, [idle_slot()] * tail, events, first_slot=start + 64 * windows)
-    print(f"  long-term sums modelled in {time.time() - t0:.0f} s", flush=True)
-
-    # Clear, then saturate the coefficients
-    model.clear()
-    cleared = [[ch.read_word(v) for v in (0, LAGS * pm.TERMS - 1)] for ch in model.channels]
-    slot_now = 64 * (window_off + 2) + 48
-    events = {}
-    configure_at(events, window_track, corr_en=True, track_en=True, mu=0)
-    configure_at(events, window_track_off, corr_en=False, track_en=False)
+    slot_now = start + 64 * windows
+    run_model(model, [idle_slot()] * (64 * window_last - slot_now), events, first_slot=slot_now)
+    run_model(model, [full] * 64, events, first_slot=64 * window_last)
+    slot_now = 64 * (window_last + 1)
     coef_start = 64 * (window_track + 1)
     run_model(model, [idle_slot()] * (coef_start - slot_now), events, first_slot=slot_now)
     run_model(model, [full] * (64 * coef_windows), events, first_slot=coef_start)
     end = coef_start + 64 * coef_windows
     run_model(model, [idle_slot()] * 192, events, first_slot=end)
     saturated_status = [ch.status() for ch in model.channels]
+    snapshot("tracked")(model)
     model.clear()
+    print(f"  long-term sums modelled in {time.time() - t0:.0f} s", flush=True)
 
     common_params(case, 1)
     case.param("CTRL corr_en", ctrl_word(corr=True))
@@ -633,25 +610,28 @@ def case_saturation():
     case.param("first full-scale slot", start)
     case.param("full-scale windows", windows)
     case.param("window of CTRL off", window_off)
+    case.param("window of CTRL corr_en again", window_on)
+    case.param("full-scale window after the reads", window_last)
+    case.param("window of CTRL off again", window_off_again)
     case.param("window of CTRL tracking", window_track)
     case.param("CTRL tracking with mu 0", ctrl_word(corr=True, track=True, mu=0))
     case.param("full-scale windows while tracking", coef_windows)
     case.param("window of CTRL off after tracking", window_track_off)
-    for label in ("before", "after"):
+    for label in ("before", "after", "cleared"):
         for c in range(4):
             case.param(f"{label} CH_STAT{c}", checkpoints[label][1][c])
     for c in range(4):
         case.param(f"saturated CH_STAT{c}", saturated_status[c])
     for c in range(4):
-        case.param(f"cleared CH_STAT{c}", model.channels[c].status())
-    for label in ("before", "after"):
+        case.param(f"cleared again CH_STAT{c}", model.channels[c].status())
+    for label in ("before", "after", "cleared"):
         for c in range(4):
             for value in checkpoints[label][0][c]:
                 case.word(f"{label} channel {c}", value)
-    for c in range(4):
-        for value in cleared[c]:
-            case.word(f"cleared channel {c}", value)
     add_coef_words(case, "saturated", [model.channels[c].coefs for c in range(4)])
+    for c in range(4):
+        for value in checkpoints["tracked"][0][c]:
+            case.word(f"tracked channel {c}", value)
     case.expect_outputs([[pm.SlotOutput(levels[c], True) for c in range(4)]])
     case.write()
 
@@ -659,7 +639,7 @@ def case_saturation():
 def case_resets():
     """Each reset alone in mid-traffic."""
     case = Case("resets")
-    start = 448
+    start = 1024
     length = 640
     after_length = 256
     tx = pm.random_tx(length + after_length + length, seed=801, rms=10000.0)
@@ -726,7 +706,6 @@ BUILDERS = {
     "convergence": lambda args: case_convergence(args.windows),
     "lags": lambda args: case_lags(),
     "refine": lambda args: case_refine(),
-    "mute": lambda args: case_mute(),
     "load_track": lambda args: case_load_track(),
     "gaps": lambda args: case_gaps(),
     "saturation": lambda args: case_saturation(),
