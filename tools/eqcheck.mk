@@ -1,4 +1,4 @@
-# Equivalence of each level's placed netlist with its RTL, by eqcheck
+# Equivalence of each level's last netlist with its RTL, by eqcheck
 
 EQCHECK_BUDGET_S ?= 900
 EQCHECK_DESIGN_pimc_top = design.json
@@ -11,16 +11,16 @@ EQCHECK_SYNTH = env SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesy
 
 eqcheck: eqcheck-channel eqcheck-top
 
-eqcheck-channel: $(CHANNEL)/3_place.odb
+eqcheck-channel: $(CHANNEL)/6_final.odb
 	$(call eqcheck_level,pimc_channel,$<)
 
 eqcheck-top: $(TOP)/3_place.odb
 	$(call eqcheck_level,pimc_top,$<)
 
-# Level, placed database. eqcheck refuses links and inputs beside its job, so
+# Level, database of the last stage. eqcheck refuses links and inputs beside its job, so
 # the job runs in the real folder with its inputs one folder below.
 define eqcheck_level
-@echo "eqcheck $(1): synthesis with stages, reference, placed netlist, proof"
+@echo "eqcheck $(1): synthesis with stages, reference, netlist of $(notdir $(2)), proof"
 rm -rf $(BUILD)/$(1)/eqcheck
 mkdir -p $(BUILD)/$(1)/eqcheck/job/in
 $(MAKE) --no-print-directory BUILD=$(BUILD)/$(1)/eqcheck SYNTH='$(EQCHECK_SYNTH)' $(BUILD)/$(1)/eqcheck/$(1)/1_synth.v
