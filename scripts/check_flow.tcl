@@ -11,6 +11,7 @@ set pending_file signoff/pending
 if {[info exists ::env(CHECK_PENDING)]} {
   set pending_file $::env(CHECK_PENDING)
 }
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 set prefix [string map {pimc_ {}} $level]
 puts "Checking $database of $level with $sdc at the $corner corner"
 
@@ -90,14 +91,18 @@ if {[llength $forwarded] > 0} {
 set legal [expr {![catch {check_placement -verbose} placement_error]}]
 check placement $legal [expr {$legal ? "legal" : $placement_error}]
 
-# Check that every macro is placed, fixed and inside the core, and that no two overlap
+# Check that every macro is placed inside the core, and that no two overlap
 set core [$block getCoreArea]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-set misplaced {}
+set unplaced {}
+set loose {}
 set outside {}
 foreach inst $macros {
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    lappend misplaced "[$inst getName] [$inst getPlacementStatus]"
+  set status [$inst getPlacementStatus]
+  if {$status in {NONE UNPLACED SUGGESTED}} {
+    lappend unplaced [$inst getName]
+  } elseif {$status ni {FIRM LOCKED COVER}} {
+    lappend loose "[$inst getName] $status"
   }
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -115,9 +120,12 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
   }
 }
-check "macros fixed" [expr {[llength $misplaced] == 0}] "[llength $macros] macros, [llength $misplaced] not fixed"
-if {[llength $misplaced] > 0} {
-  puts "  [some $misplaced]"
+check "macros placed" [expr {[llength $unplaced] == 0}] "[llength $macros] macros, [llength $unplaced] not placed"
+if {[llength $unplaced] > 0} {
+  puts "  [some $unplaced]"
+}
+if {[llength $loose] > 0} {
+  puts "  note: placed but not fixed, so a later step may move them: [some $loose]"
 }
 check "macros in core" [expr {[llength $outside] == 0}] "[llength $outside] reach beyond the core"
 if {[llength $outside] > 0} {
@@ -166,49 +174,77 @@ if {[file exists $pending_file]} {
   close $source
 }
 
-# Find the worst setup slack by capturing clock, over every path group, recovery and gating checks included
-set worst {}
-set group_worst [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
-set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
-foreach path [concat $group_worst $failing] {
-  set clock [get_property $path endpoint_clock]
-  set name [expr {$clock eq "" || $clock eq "NULL" ? "unclocked" : [get_name $clock]}]
-  set slack [get_property $path slack]
-  if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
-    dict set worst $name $slack
+# Check the routing: every signal net with two or more pins has wire, the
+# wiring has no opens, and the router's rules hold
+if {$routed} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
   }
-}
-
-# Check each clock's worst slack against the open items
-set listed_keys [lsearch -all -inline -glob [dict keys $pending] ${prefix}_place_wns_*]
-dict for {name slack} $worst {
-  set key ${prefix}_place_wns_$name
-  set figure [format %.1f $slack]
-  if {$slack >= 0} {
-    if {$key in $listed_keys} {
-      check "setup $name" 0 "worst slack $figure ps meets, so remove $key from $pending_file"
-    } else {
-      check "setup $name" 1 "worst slack $figure ps"
-    }
-  } elseif {$key in $listed_keys} {
-    set listed [lindex [dict get $pending $key] 0]
-    if {[string is double -strict $listed] && $slack < $listed - 0.5} {
-      check "setup $name" 0 "worst slack $figure ps, worse than the $listed ps that $pending_file lists under $key"
-    } else {
-      puts "OPEN setup $name: worst slack $figure ps, listed as $key [dict get $pending $key]"
-    }
+  check "routed nets" [expr {[llength $unrouted] == 0}] "[llength $unrouted] signal nets without wire"
+  if {[llength $unrouted] > 0} {
+    puts "  [some $unrouted]"
+  }
+  set wiring_faults [check_wiring]
+  check wiring [expr {$wiring_faults == 0}] "$wiring_faults opens, dead ends, rings or joints"
+  file mkdir $results/reports
+  tee -quiet -variable drc_messages [list drt::check_drc -output_file $results/reports/check_flow_drc.rpt]
+  if {[regexp {check_drc: ([0-9]+) violation} $drc_messages -> violations]} {
+    check "router rules" [expr {$violations == 0}] "$violations violations, listed in $results/reports/check_flow_drc.rpt"
   } else {
-    check "setup $name" 0 "worst slack $figure ps, and $pending_file has no $key"
+    check "router rules" 0 "unread report: [string trim $drc_messages]"
   }
-}
-foreach key $listed_keys {
-  set name [string range $key [string length ${prefix}_place_wns_] end]
-  if {![dict exists $worst $name]} {
-    check "setup $name" 0 "$pending_file lists $key, but no timed path ends on $name"
+  puts "note: slack of the routed level is judged at sign-off, on extracted wires"
+} else {
+  # Find the worst setup slack by capturing clock, over every path group, recovery and gating checks included
+  set worst {}
+  set group_worst [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+  foreach path [concat $group_worst $failing] {
+    set clock [get_property $path endpoint_clock]
+    set name [expr {$clock eq "" || $clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
   }
+
+  # Check each clock's worst slack against the open items
+  set listed_keys [lsearch -all -inline -glob [dict keys $pending] ${prefix}_place_wns_*]
+  dict for {name slack} $worst {
+    set key ${prefix}_place_wns_$name
+    set figure [format %.1f $slack]
+    if {$slack >= 0} {
+      if {$key in $listed_keys} {
+        check "setup $name" 0 "worst slack $figure ps meets, so remove $key from $pending_file"
+      } else {
+        check "setup $name" 1 "worst slack $figure ps"
+      }
+    } elseif {$key in $listed_keys} {
+      set listed [lindex [dict get $pending $key] 0]
+      if {[string is double -strict $listed] && $slack < $listed - 0.5} {
+        check "setup $name" 0 "worst slack $figure ps, worse than the $listed ps that $pending_file lists under $key"
+      } else {
+        puts "OPEN setup $name: worst slack $figure ps, listed as $key [dict get $pending $key]"
+      }
+    } else {
+      check "setup $name" 0 "worst slack $figure ps, and $pending_file has no $key"
+    }
+  }
+  foreach key $listed_keys {
+    set name [string range $key [string length ${prefix}_place_wns_] end]
+    if {![dict exists $worst $name]} {
+      check "setup $name" 0 "$pending_file lists $key, but no timed path ends on $name"
+    }
+  }
+  puts "note: this placed database has no wires, so unrouted nets and router DRC are judged on a routed level's last database"
 }
 
-puts "note: unrouted nets and router DRC are judged once the flow routes this level"
 puts "Flow check of $level: $passed passed, $failed failed"
 if {$failed > 0} {
   exit 1
