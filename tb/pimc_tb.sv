@@ -1652,10 +1652,11 @@ module pimc_tb;
     play(64 * (window_track + 1), 0, 64 * track_windows, 0, 1'b1);
     ctrl_in_window(window_track, prm(11));
     for (int w = window_track + 2; w <= window_track_off + 1; w++) begin
-      wait_slot(64 * w + 56);
+      wait_slot(64 * w + 52);
       reg_read(sums_address(0, COEF_WORD), data);
-      reg_read(REG_CH_STAT, value[31:0]);
-      note($sformatf("window %0d: channel 0 tap 0 I %h, CH_STAT0 %h", w, data, value[31:0]));
+      read_pair(sums_address(2, COEF_WORD), value);
+      note($sformatf("window %0d: coefficient 0 in force, channel 0 I %h, channel 2 %s", w, data,
+                     hex64(value)));
       if (w == window_track_off - 1) begin
         ctrl_in_window(window_track_off, prm(3));
       end

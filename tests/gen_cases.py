@@ -605,8 +605,9 @@ def case_saturation():
     print(f"  long-term sums modelled in {time.time() - t0:.0f} s", flush=True)
 
     common_params(case, 1)
-    case.param("CTRL corr_en", ctrl_word(corr=True))
-    case.param("CTRL off", ctrl_word())
+    # Keep mu at 0 when tracking stops, so the last update's step is not in question
+    case.param("CTRL corr_en", ctrl_word(corr=True, mu=0))
+    case.param("CTRL off", ctrl_word(mu=0))
     case.param("first full-scale slot", start)
     case.param("full-scale windows", windows)
     case.param("window of CTRL off", window_off)
