@@ -3,6 +3,8 @@ design = "designs/pimc_channel.json"
 
 [files]
 synth = "build/pimc_channel/1_synth.v"
+def = "build/pimc_channel/6_final.def"
+gds = "build/pimc_channel/6_final.gds"
 
 [[mode]]
 name = "func"
