@@ -134,3 +134,78 @@ clean-channel:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Equivalence of each level's last netlist with the RTL
+include tools/eqcheck.mk
+
+# Report check of each placed level, and of the routed channel's wiring
+.PHONY: check-flow check-flow-channel check-flow-channel-final check-flow-top
+
+check-flow: check-flow-channel check-flow-channel-final check-flow-top
+
+check-flow-channel: $(CHANNEL)/3_place.odb
+	env FLOW_LEVEL=pimc_channel FLOW_RESULTS=$(CHANNEL) CHECK_DB=$< $(PNR) scripts/check_flow.tcl
+
+check-flow-channel-final: $(CHANNEL)/6_final.odb
+	env FLOW_LEVEL=pimc_channel FLOW_RESULTS=$(CHANNEL) CHECK_DB=$< CHECK_ROUTED=1 $(PNR) scripts/check_flow.tcl
+
+check-flow-top: $(TOP)/3_place.odb
+	env FLOW_LEVEL=pimc_top FLOW_RESULTS=$(TOP) CHECK_DB=$< $(PNR) scripts/check_flow.tcl
+
+# Continuous integration, each step timed. A failed step fails the run, and
+# the later steps still run for their reports, except after a failed flow.
+CI = $(BUILD)/ci
+CI_JOBS = 8
+CI_EARLY_JOBS = 4
+CI_STEPS = model function flow early check-flow eqcheck floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-early-channel ci-early-top
+
+ci:
+	@mkdir -p $(CI)
+	@start=$$SECONDS; failed=""; : > $(CI)/times.txt; \
+	for step in $(CI_STEPS); do \
+	  echo "CI: step $$step started"; \
+	  step_start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory ci-$$step; then verdict=passed; else verdict=FAILED; failed="$$failed $$step"; fi; \
+	  echo "CI: step $$step $$verdict in $$((SECONDS - step_start)) s"; \
+	  printf '%-12s %-7s %6d s\n' $$step $$verdict $$((SECONDS - step_start)) >> $(CI)/times.txt; \
+	  if [ $$step = flow ] && [ $$verdict = FAILED ]; then break; fi; \
+	done; \
+	echo "CI: step times"; cat $(CI)/times.txt; \
+	if [ -n "$$failed" ]; then echo "CI: FAILED in $$((SECONDS - start)) s, at:$$failed"; exit 1; fi; \
+	echo "CI: all $(words $(CI_STEPS)) steps passed in $$((SECONDS - start)) s"
+
+# Check a sign-off run's last line against the verdicts that pass
+signoff_verdict = tail -n 1 $(1) | grep -E -q '^SIGNOFF ($(2)) ' || { echo "CI: $(1) does not end SIGNOFF $(2)"; exit 1; }
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-function:
+	@mkdir -p $(CI)
+	signoff run -j $(CI_JOBS) signoff/pimc_top.toml --only lock,design,bench,mutants \
+	  --out $(CI)/signoff_top_function 2>&1 | tee $(CI)/signoff_top_function.log
+	$(call signoff_verdict,$(CI)/signoff_top_function.log,PARTIAL|OPEN)
+
+ci-flow:
+	$(MAKE) --no-print-directory all views-channel
+
+# Both levels in each step, so that one level's failure still shows the other's
+ci-early:
+	$(MAKE) --no-print-directory -k -j 2 -O ci-early-channel ci-early-top
+
+ci-early-channel ci-early-top: ci-early-%:
+	@mkdir -p $(CI)
+	signoff run -j $(CI_EARLY_JOBS) signoff/pimc_$*.toml --early $(BUILD)/pimc_$*/3_place.def \
+	  --out $(CI)/signoff_$*_early 2>&1 | tee $(CI)/signoff_$*_early.log
+	$(call signoff_verdict,$(CI)/signoff_$*_early.log,PARTIAL)
+
+ci-check-flow:
+	$(MAKE) --no-print-directory -k check-flow
+
+ci-eqcheck:
+	$(MAKE) --no-print-directory -k eqcheck
+
+ci-floorplan:
+	$(MAKE) --no-print-directory -k check-floorplan
