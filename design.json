@@ -88,7 +88,8 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "pimc_channel"
   ],
   "platform": "asap7",
   "flow": {
