@@ -380,23 +380,26 @@ module pimc_tb;
   bit half_edge_seen = 1'b0;
   bit launch_check_on = 1'b0;
   int launch_hold_until = 0;
-  logic [131:0] launch_stream_last = '0;
-  logic [36:0] launch_axi_last = '0;
+  logic [139:0] launch_stream_last = '0;
+  logic [39:0] launch_axi_last = '0;
 
   always @(posedge clk_smp_out) smp_edge_seen = 1'b1;
   always @(posedge clk_half_out) half_edge_seen = 1'b1;
 
   always @(negedge clk_core) begin
-    logic [131:0] stream_now;
-    logic [36:0] axi_now;
-    stream_now = {rx_out_tvalid, rx_out_tdata};
-    axi_now = {s_axil_rvalid, s_axil_rresp, s_axil_rdata, s_axil_bvalid, s_axil_bresp};
+    logic [139:0] stream_now;
+    logic [39:0] axi_now;
+    stream_now = {tx_in_tready, rx_in_tready, rx_out_tvalid, rx_out_tdata};
+    axi_now = {s_axil_arready, s_axil_awready, s_axil_wready, s_axil_rvalid, s_axil_rresp,
+               s_axil_rdata, s_axil_bvalid, s_axil_bresp};
     if (launch_check_on && rst_n && s_axil_aresetn && core_edges > launch_hold_until) begin
       if (stream_now != launch_stream_last && !smp_edge_seen) begin
-        fail("corrected RX output changed away from a clk_smp_out edge");
+        fail($sformatf("stream output changed away from a clk_smp_out edge: %h to %h",
+                       launch_stream_last, stream_now));
       end
       if (axi_now != launch_axi_last && !half_edge_seen) begin
-        fail("AXI4-Lite response changed away from a clk_half_out edge");
+        fail($sformatf("AXI4-Lite output changed away from a clk_half_out edge: %h to %h",
+                       launch_axi_last, axi_now));
       end
     end
     launch_stream_last = stream_now;
@@ -653,11 +656,37 @@ module pimc_tb;
     end
   endfunction
 
+  // With late_inputs set, each cycle's inputs first carry their inverse and
+  // take their value only after one (TX) or two (RX) intermediate clk_core
+  // edges, inside the port budgets, so a capture away from the clk_smp edge
+  // would see the wrong data
+  bit late_inputs = 1'b0;
+
   always @(posedge clk_smp_out) begin
+    logic [127:0] tx_data;
+    logic [3:0] tx_valid;
+    logic [127:0] rx_data;
+    logic [3:0] rx_valid;
     smp_edges++;
     finish_cycle(smp_edges - 1);
     #(DRIVE_NS);
     start_cycle(smp_edges);
+    if (late_inputs && rst_n) begin
+      tx_data = tx_in_tdata;
+      tx_valid = tx_in_tvalid;
+      rx_data = rx_in_tdata;
+      rx_valid = rx_in_tvalid;
+      tx_in_tdata = ~tx_data;
+      tx_in_tvalid = ~tx_valid;
+      rx_in_tdata = ~rx_data;
+      rx_in_tvalid = ~rx_valid;
+      #(1.1 - DRIVE_NS);
+      tx_in_tdata = tx_data;
+      tx_in_tvalid = tx_valid;
+      #(0.6);
+      rx_in_tdata = rx_data;
+      rx_in_tvalid = rx_valid;
+    end
   end
 
   // Forget the samples in flight when rst_n resets the pipeline
@@ -1242,6 +1271,7 @@ module pimc_tb;
     longint power;
     int above;
     load_case("convergence");
+    late_inputs = 1'b1;
     windows = int'(prm(5));
     level = longint'(prm(6));
     settle = int'(prm(7));
@@ -1292,6 +1322,7 @@ module pimc_tb;
     logic signed [31:0] part_i;
     logic signed [31:0] part_q;
     load_case("lags");
+    late_inputs = 1'b1;
     windows = int'(prm(4));
     play(0, 0, int'(prm(0)), 0);
     wait_slot(0);
@@ -1559,6 +1590,7 @@ module pimc_tb;
   task automatic run_gaps();
     int start;
     load_case("gaps");
+    late_inputs = 1'b1;
     start = int'(prm(4));
     play(start, 0, int'(prm(0)), 0);
     settle_after_reset();
