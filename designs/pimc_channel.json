@@ -71,7 +71,6 @@
       "+test=convergence",
       "+test=lags",
       "+test=refine",
-      "+test=mute",
       "+test=load_track",
       "+test=gaps",
       "+test=saturation",

@@ -168,7 +168,8 @@ window ``w`` ends, for every tap ``i`` with lag index ``j = base[t] + k``
 
 ``c[i] = sat(c[i] + rnd(P[t][j], mu), 24)``
 
-where ``mu`` is the step shift (0 to 15, and ``rnd(x, 0) = x``). The new
+where ``mu`` is the step shift (0 to 15, and ``rnd(x, 0) = x``) as the
+channel samples it at the end of window ``w``. The new
 coefficients are in force from sample ``64w + 112`` on, all 24 at once. A
 window is used only if ``track_en`` was set in its first slot and at its end,
 and no coefficient load was switched in during it. Any saturation of a
@@ -241,7 +242,12 @@ Words          Content
 
 After the last sweep, the solutions are written to the coefficient store
 (word ``24c + i``, each part sign-extended to 32 bits) and loaded into all
-four channels.
+four channels. The channels are loaded one after another, so each switches in
+its new set at its own address-23 write, up to about 40 slots apart.
+
+After ``rst_n`` the refinement unit clears the coefficient store, which takes
+96 ``clk_half`` cycles. Meanwhile ``STATUS`` shows the load as busy, and
+commands and coefficient-store accesses are refused.
 
 Clocking
 --------
@@ -266,11 +272,14 @@ step together.
 
 Reset behaviour of the dividers:
 
-* While the top's synchronized reset is asserted, its counter holds 0, so both
-  gates are closed and ``clk_half``, ``clk_smp``, ``clk_half_out`` and
-  ``clk_smp_out`` stay low. No divided period is ever shorter than its
-  nominal one: a gate closes only in the low phase of ``clk_core``, so a pulse
-  that has begun is never cut.
+* After ``rst_n`` falls, the top's counter runs its normal pattern for 16
+  more ``clk_core`` cycles, so that every divided register takes its
+  synchronous reset. Then the counter holds 0, so both gates are closed and
+  ``clk_half``, ``clk_smp``, ``clk_half_out`` and ``clk_smp_out`` stay low
+  until the reset ends. No divided period is ever shorter than its nominal
+  one: the counter stops only at 0, after a ``clk_smp`` edge, and a gate
+  closes only in the low phase of ``clk_core``, so a pulse that has begun is
+  never cut.
 * The top's synchronizer releases on the second ``clk_core`` edge after
   ``rst_n`` rises. From then on the counter steps 1, 2, 3, 0, and the first
   ``clk_smp`` edge is the fourth ``clk_core`` edge after release.
@@ -278,7 +287,7 @@ Reset behaviour of the dividers:
   ``clk_core`` cycles, so every divided domain has seen at least two edges of
   its own clock. Each divided domain then leaves reset on an edge of its own
   clock.
-* A channel lets its gates run for four more ``clk_core`` cycles after
+* A channel lets its gates run for 12 more ``clk_core`` cycles after
   ``rst_core_n`` falls, so that its divided registers take the reset, and then
   keeps both gates closed while ``rst_core_n`` is low and until it has seen
   ``div_sync`` once after ``rst_core_n`` rose. The extra edges are in phase
@@ -309,6 +318,9 @@ Reset               Domain           Clears
 ==================  ===============  =================================================
 
 A port refuses transfers (ready low) while the logic behind it is in reset.
+Every ready and valid output of the top falls as soon as ``rst_n`` falls,
+before any clock edge, and no response of a transfer that was in flight
+appears after the reset.
 After ``rst_n``, ``tx_in_tready`` and all four ``rx_in_tready`` rise
 together, in the first ``clk_smp`` cycle in which the top and every channel
 are out of reset. That cycle is slot 0. The top holds its own ``clk_smp``
