@@ -9,8 +9,32 @@ source $platform/setRC.tcl
 # Buffer every port
 buffer_ports
 
+# Keep each port buffer where the level asks for it, because setup repair
+# may otherwise take it out with the loads that it buffers anew
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set block [ord::get_db_block]
+  set port_buffers {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+      lappend port_buffers $buffer
+    }
+  }
+  foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+  }
+  puts "Port buffers kept: [llength $port_buffers]"
+}
+
 # Place with ideal clocks, weighted by timing
 global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by placement
+source flow/common/stitch.tcl
 
 # Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement

@@ -1,6 +1,9 @@
 # pimc_top setup
 
-# Channel views from the placed channel
+# Share the machine with the other levels' runs
+set_thread_count 6
+
+# Channel views from the routed channel
 set channel_views $::env(FLOW_CHANNEL_VIEWS)
 read_liberty $channel_views/pimc_channel_$corner.lib
 set block_lefs [list $channel_views/pimc_channel.lef]
@@ -28,5 +31,6 @@ set scan_exclude {u_clock_gen.*}
 # Signal routing layers
 set signal_layers M2-M7
 
-# Placement
+# Placement, keeping the port buffers through repair
 set place_density 0.60
+set keep_port_buffers 1
