@@ -14,11 +14,20 @@ foreach corner $scene_corners {
   }
 }
 
-# Time each corner as a scene of its own, the macros by their typical view in every one
+# Time each corner as a scene of its own, the macros by their typical view in every one,
+# and the hardened blocks by their view of the corner, which lies beside their abstract
 set macro_libraries [lmap library [get_libs fake*] {get_name $library}]
 foreach corner $scene_corners {
   set corner_libraries [lmap library [get_libs asap7sc7p5t_*_${corner}_*] {get_name $library}]
-  define_scene $corner -liberty [concat $corner_libraries $macro_libraries]
+  set block_libraries {}
+  foreach lef $block_lefs {
+    set view [file rootname [file tail $lef]]_$corner
+    if {[llength [get_libs -quiet $view]] == 0} {
+      read_liberty [file rootname $lef]_$corner.lib
+    }
+    lappend block_libraries $view
+  }
+  define_scene $corner -liberty [concat $corner_libraries $macro_libraries $block_libraries]
 }
 
 # Sum up setup and hold by scene and clock: worst slack, and the total and count of failing ends
