@@ -209,3 +209,42 @@ ci-eqcheck:
 
 ci-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan
+
+# The project's own checks of the targets that sign-off does not measure, on
+# each level's last data. Every corner and mode runs, and a miss fails the target.
+CHECKS = $(BUILD)/checks
+CHECK_CORNERS = SS FF
+CHECK_TOP_NETLIST ?= $(TOP)/6_final.v
+CHECK_TOP_SPEF ?= $(TOP)/6_final.spef
+CHECK_TOP_DEF ?= $(TOP)/6_final.def
+CHECK_TIMING = env CHECK_CHANNEL_NETLIST=$(CHANNEL)/6_final.v CHECK_CHANNEL_SPEF=$(CHANNEL)/6_final.spef \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_THREADS=4
+
+.PHONY: own-checks check-clock-tree check-clock-tree-channel check-clock-tree-top flat-timing check-outline check-slvt
+
+own-checks:
+	$(MAKE) --no-print-directory -k check-clock-tree flat-timing check-outline check-slvt
+
+check-clock-tree: check-clock-tree-channel check-clock-tree-top
+
+check-clock-tree-channel check-clock-tree-top: check-clock-tree-%:
+	@mkdir -p $(CHECKS)/pimc_$*
+	status=0; for corner in $(CHECK_CORNERS); do \
+	  $(CHECK_TIMING) CHECK_LEVEL=pimc_$* CHECK_MODE=func CHECK_CORNER=$$corner CHECK_REPORTS=$(CHECKS)/pimc_$* \
+	    $(PNR) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/pimc_$*/clock_tree_$$corner.log || status=1; \
+	done; exit $$status
+
+flat-timing:
+	@mkdir -p $(CHECKS)/pimc_top
+	status=0; for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	  $(CHECK_TIMING) CHECK_LEVEL=pimc_top CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORTS=$(CHECKS)/pimc_top \
+	    $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/pimc_top/flat_timing_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+check-outline:
+	python3 scripts/check_outline.py --channel-floorplan $(CHANNEL)/2_floorplan.def --channel $(CHANNEL)/6_final.def \
+	  --top $(CHECK_TOP_DEF) --lef $(MERGE_LEFS) $(foreach macro,$(MACROS_pimc_channel) $(MACROS_pimc_top), \
+	  $(PLATFORM_DIR)/lef/$(macro).lef) $(CHANNEL_VIEWS)/pimc_channel.lef
+
+check-slvt:
+	python3 scripts/check_slvt.py --channel $(CHANNEL)/6_final.def --top $(CHECK_TOP_DEF)
