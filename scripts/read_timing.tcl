@@ -139,6 +139,33 @@ if {$mode eq "func"} {
 set_propagated_clock [all_clocks]
 puts "Clocks: [lmap clock [all_clocks] {get_name $clock}]"
 
+# Check that every net with a load carries its parasitics: all of them once
+# the top's own are read, else those inside the channels
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set section ""
+foreach line [split $text \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+    set section [expr {$partially eq "" ? "none" : "partial"}]
+  } elseif {$section eq "none" && [regexp {^\s+(\S+)} $line -> driver]} {
+    if {$level eq "pimc_top" && $::env(CHECK_TOP_SPEF) eq "" && ![string match u_ch*/* $driver]} {
+      continue
+    }
+    if {[catch {get_pins $driver} object] || $object eq ""} {
+      set object [get_ports $driver]
+    }
+    set net [get_nets -of_objects $object]
+    if {[llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] > 1} {
+      lappend unannotated $driver
+    }
+  }
+}
+say "Drivers without parasitics where they are due: [llength $unannotated]"
+if {[llength $unannotated]} {
+  miss ${level}_parasitics_${mode}_[string tolower $corner] \
+    "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]"
+}
+
 # Name a clock by its function, so that a channel copy's clk_half is clk_half
 proc clock_function {name} {
   regsub {_u_ch[0-9]+$} $name {} name
