@@ -12,12 +12,12 @@ module channel_clock_gen (
   output logic       divided_release
 );
 
-  logic       gates_open;
-  logic [3:0] reset_age;
-  logic [3:0] release_count;
-  logic       release_done;
-  logic       half_enable;
-  logic       smp_enable;
+  logic        gates_open;
+  logic [10:0] reset_age;
+  logic [3:0]  release_count;
+  logic        release_done;
+  logic        half_enable;
+  logic        smp_enable;
 
   // Follow the top's phase counter
   always_ff @(posedge clk_core) begin
@@ -33,19 +33,19 @@ module channel_clock_gen (
   // Count core cycles into a reset
   always_ff @(posedge clk_core) begin
     if (rst_core_n) begin
-      reset_age <= 4'b0000;
+      reset_age <= 11'd0;
     end else begin
-      reset_age <= {reset_age[2:0], 1'b1};
+      reset_age <= {reset_age[9:0], 1'b1};
     end
   end
 
   // Open the gates at the first div_sync after reset
-  // The gates close only four core cycles into a reset, so that both divided domains capture it
-  // and no port keeps a stale ready or valid while the clocks are stopped.
+  // The gates pass 12 more core edges after rst_core_n falls, while the top's counter still
+  // runs, so that the divided resets are registered and then taken by every divided register.
   always_ff @(posedge clk_core) begin
     if (!scan_mode) begin
       if (!rst_core_n) begin
-        if (reset_age[3]) begin
+        if (reset_age[10]) begin
           gates_open <= 1'b0;
         end
       end else if (div_sync) begin
@@ -94,8 +94,11 @@ module channel_clock_gen (
     .gated_clk   (clk_smp)
   );
 
-  // A reset lasts past the next clk_smp edge, and div_sync keeps the phase
-  assert property (@(posedge clk_core) disable iff (scan_mode) $rose(rst_core_n) |-> $past(reset_age[3]));
-  assert property (@(posedge clk_core) disable iff (scan_mode || !gates_open) div_sync |-> phase == 2'd3);
+  // A reset outlasts the run of the gates, and div_sync keeps the phase outside reset
+  // A reset shorter than the run restarts the top's counter while these gates still pass
+  // edges, so the first div_sync after it may find the phase elsewhere.
+  assert property (@(posedge clk_core) disable iff (scan_mode) $rose(rst_core_n) |-> $past(reset_age[10]));
+  assert property (@(posedge clk_core) disable iff (scan_mode || !gates_open || !rst_core_n)
+    div_sync |-> phase == 2'd3);
 
 endmodule
