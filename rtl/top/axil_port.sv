@@ -40,6 +40,18 @@ module axil_port (
   logic data_held;
   logic write_busy;
   logic read_busy;
+  logic address_ready;
+  logic data_ready;
+  logic write_valid;
+  logic read_ready;
+  logic read_valid;
+
+  // Drop every ready and valid at once in either reset
+  assign s_axil_awready = address_ready & handshake_rst_n;
+  assign s_axil_wready  = data_ready & handshake_rst_n;
+  assign s_axil_bvalid  = write_valid & handshake_rst_n;
+  assign s_axil_arready = read_ready & handshake_rst_n;
+  assign s_axil_rvalid  = read_valid & handshake_rst_n;
 
   // Take the write address and data, each once per write
   always_ff @(posedge clk_half) begin
@@ -61,9 +73,9 @@ module axil_port (
 
   always_ff @(posedge clk_half) begin
     if (!handshake_rst_n) begin
-      s_axil_awready <= 1'b0;
-      s_axil_wready  <= 1'b0;
-      s_axil_bvalid  <= 1'b0;
+      address_ready  <= 1'b0;
+      data_ready     <= 1'b0;
+      write_valid    <= 1'b0;
       s_axil_bresp   <= RESP_OKAY;
       address_held   <= 1'b0;
       data_held      <= 1'b0;
@@ -72,8 +84,8 @@ module axil_port (
     end else begin
       write_request <= 1'b0;
       if (!write_busy) begin
-        s_axil_awready <= !(address_held || (s_axil_awvalid && s_axil_awready));
-        s_axil_wready  <= !(data_held || (s_axil_wvalid && s_axil_wready));
+        address_ready  <= !(address_held || (s_axil_awvalid && s_axil_awready));
+        data_ready     <= !(data_held || (s_axil_wvalid && s_axil_wready));
         if (s_axil_awvalid && s_axil_awready) begin
           address_held <= 1'b1;
         end
@@ -85,12 +97,12 @@ module axil_port (
           write_request <= 1'b1;
         end
       end else if (write_done) begin
-        s_axil_bvalid <= 1'b1;
-        s_axil_bresp  <= write_error ? RESP_SLVERR : RESP_OKAY;
+        write_valid  <= 1'b1;
+        s_axil_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
       end else if (s_axil_bvalid && s_axil_bready) begin
-        s_axil_bvalid  <= 1'b0;
-        s_axil_awready <= 1'b1;
-        s_axil_wready  <= 1'b1;
+        write_valid    <= 1'b0;
+        address_ready  <= 1'b1;
+        data_ready     <= 1'b1;
         address_held   <= 1'b0;
         data_held      <= 1'b0;
         write_busy     <= 1'b0;
@@ -108,25 +120,25 @@ module axil_port (
   // Run the read handshake, with ARREADY held low while an old read-back drains
   always_ff @(posedge clk_half) begin
     if (!handshake_rst_n) begin
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid  <= 1'b0;
+      read_ready     <= 1'b0;
+      read_valid     <= 1'b0;
       s_axil_rresp   <= RESP_OKAY;
       read_busy      <= 1'b0;
       read_request   <= 1'b0;
     end else begin
       read_request <= 1'b0;
       if (!read_busy) begin
-        s_axil_arready <= !read_hold && !(s_axil_arvalid && s_axil_arready);
+        read_ready     <= !read_hold && !(s_axil_arvalid && s_axil_arready);
         if (s_axil_arvalid && s_axil_arready) begin
           read_busy    <= 1'b1;
           read_request <= 1'b1;
         end
       end else if (read_done) begin
-        s_axil_rvalid <= 1'b1;
-        s_axil_rresp  <= read_error ? RESP_SLVERR : RESP_OKAY;
+        read_valid   <= 1'b1;
+        s_axil_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
       end else if (s_axil_rvalid && s_axil_rready) begin
-        s_axil_rvalid  <= 1'b0;
-        s_axil_arready <= !read_hold;
+        read_valid     <= 1'b0;
+        read_ready     <= !read_hold;
         read_busy      <= 1'b0;
       end
     end

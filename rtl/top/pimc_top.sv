@@ -320,6 +320,8 @@ module pimc_top (
 
   // Channel partitions, west to east
   logic [31:0] channel_scan_out;
+  logic [3:0]  channel_in_ready;
+  logic [3:0]  channel_out_valid;
 
   pimc_channel u_ch0 (
     .clk_core      (clk_root),
@@ -346,9 +348,9 @@ module pimc_top (
     .status        (ch_status[15:0]),
     .rx_in_tdata   (rx_in_tdata[31:0]),
     .rx_in_tvalid  (rx_in_tvalid[0]),
-    .rx_in_tready  (rx_in_tready[0]),
+    .rx_in_tready  (channel_in_ready[0]),
     .rx_out_tdata  (rx_out_tdata[31:0]),
-    .rx_out_tvalid (rx_out_tvalid[0]),
+    .rx_out_tvalid (channel_out_valid[0]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:8]),
@@ -380,9 +382,9 @@ module pimc_top (
     .status        (ch_status[31:16]),
     .rx_in_tdata   (rx_in_tdata[63:32]),
     .rx_in_tvalid  (rx_in_tvalid[1]),
-    .rx_in_tready  (rx_in_tready[1]),
+    .rx_in_tready  (channel_in_ready[1]),
     .rx_out_tdata  (rx_out_tdata[63:32]),
-    .rx_out_tvalid (rx_out_tvalid[1]),
+    .rx_out_tvalid (channel_out_valid[1]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:16]),
@@ -414,9 +416,9 @@ module pimc_top (
     .status        (ch_status[47:32]),
     .rx_in_tdata   (rx_in_tdata[95:64]),
     .rx_in_tvalid  (rx_in_tvalid[2]),
-    .rx_in_tready  (rx_in_tready[2]),
+    .rx_in_tready  (channel_in_ready[2]),
     .rx_out_tdata  (rx_out_tdata[95:64]),
-    .rx_out_tvalid (rx_out_tvalid[2]),
+    .rx_out_tvalid (channel_out_valid[2]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:24]),
@@ -448,14 +450,20 @@ module pimc_top (
     .status        (ch_status[63:48]),
     .rx_in_tdata   (rx_in_tdata[127:96]),
     .rx_in_tvalid  (rx_in_tvalid[3]),
-    .rx_in_tready  (rx_in_tready[3]),
+    .rx_in_tready  (channel_in_ready[3]),
     .rx_out_tdata  (rx_out_tdata[127:96]),
-    .rx_out_tvalid (rx_out_tvalid[3]),
+    .rx_out_tvalid (channel_out_valid[3]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[39:32]),
     .scan_out      (channel_scan_out[31:24])
   );
+
+  // Drop the RX ready and valid outputs as soon as rst_n falls
+  // rst_smp_n asserts without a clock edge and releases on a clk_smp edge, so the ports keep
+  // their clk_smp launch.
+  assign rx_in_tready  = channel_in_ready & {4{rst_smp_n}};
+  assign rx_out_tvalid = channel_out_valid & {4{rst_smp_n}};
 
   // Chains of the top's own registers are stitched in the flow
   assign scan_out[7:0] = 8'd0;

@@ -13,6 +13,8 @@ module top_reset (
   logic [5:0] stretch_count;
   logic       half_release;
   logic       smp_release;
+  logic       half_reset_in_n;
+  logic       smp_reset_in_n;
 
   // Synchronize the block reset to the core clock
   reset_sync u_core_sync (
@@ -47,17 +49,20 @@ module top_reset (
   end
 
   // Assert the divided resets at once and release them on their own edges
-  // The divided clocks stop as soon as the counter is held, so only an asynchronous
-  // assert reaches their registers before the first edge after restart.
+  // Both follow rst_sync_n without waiting for a core edge, because the ready and valid
+  // outputs of the top are gated with them and must fall as soon as rst_n falls.
+  assign half_reset_in_n = half_release & rst_sync_n;
+  assign smp_reset_in_n  = smp_release & rst_sync_n;
+
   reset_sync u_half_sync (
     .clk       (clk_half),
-    .rst_in_n  (half_release),
+    .rst_in_n  (half_reset_in_n),
     .rst_out_n (rst_half_n)
   );
 
   reset_sync u_smp_sync (
     .clk       (clk_smp),
-    .rst_in_n  (smp_release),
+    .rst_in_n  (smp_reset_in_n),
     .rst_out_n (rst_smp_n)
   );
 
