@@ -94,7 +94,8 @@ module basis_delay #(
     assign taps[3*t+2] = ~tap_line[2];
   end
 
-  // The broadcast holds from its clk_smp launch to the capture edge
-  assert property (@(posedge clk_core) (phase == 2'd1) |-> $stable(basis_data) && $stable(basis_valid));
+  // The broadcast holds from its clk_smp launch to the capture edge, outside shift mode
+  assert property (@(posedge clk_core) disable iff (scan_mode)
+    !$past(scan_mode) && (phase == 2'd1) |-> $stable(basis_data) && $stable(basis_valid));
 
 endmodule

@@ -26,7 +26,11 @@ module basis_bcast (
     basis_sign_b <= sign;
   end
 
-  // Mark every slot valid from slot 0, the first slot out of reset
-  assign basis_valid = rst_smp_n;
+  // Mark the broadcast valid from the first clk_smp edge out of reset
+  // The flag is a register, so the broadcast changes only at clk_smp edges even when
+  // rst_smp_n asserts in mid-slot. The samples before slot 1 are zero anyway.
+  always_ff @(posedge clk_smp) begin
+    basis_valid <= rst_smp_n;
+  end
 
 endmodule
