@@ -162,8 +162,11 @@ module coef_update #(
     end
   end
 
+  // Take the step shift at the clk_smp edge that ends a window, as track_en is taken
   always_ff @(posedge clk_half) begin
-    mu <= cfg_mu;
+    if (slot_edge && slot_count == 6'd63) begin
+      mu <= cfg_mu;
+    end
   end
 
   // Walk the dump stream
