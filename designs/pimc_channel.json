@@ -11,6 +11,7 @@
     "rtl/common/sync_2ff.sv",
     "rtl/channel/acc_bank.sv",
     "rtl/channel/basis_delay.sv",
+    "rtl/channel/booth_encode.sv",
     "rtl/channel/booth_product.sv",
     "rtl/channel/canceller.sv",
     "rtl/channel/carry_save_reduce.sv",
