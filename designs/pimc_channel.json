@@ -82,7 +82,10 @@
   "spec": "doc/specification.rst",
   "model": "model/pimc_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -182,7 +182,8 @@ Forwarded clocks
 ----------------
 
 ``clk_half_out`` and ``clk_smp_out`` are the top's divided clocks after a
-buffer. They stop low while the block is in reset and restart with full
+clock gate and a buffer. They stop low from the second ``clk_core`` edge of a
+reset and restart with full
 periods. Each high pulse lasts one ``clk_core`` high phase, so only their
 rising edges are used. Their rising edges are the ones at which the AXI4-Lite
 and stream ports are timed. In shift mode they carry ``scan_clk``.
@@ -191,4 +192,5 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``. ``clk_core`` must run
-while ``rst_n`` is low.
+while ``rst_n`` is low, and ``rst_n`` must stay low for at least 16
+``clk_core`` cycles.

@@ -275,8 +275,11 @@ Reset behaviour of the dividers:
 * After ``rst_n`` falls, the top's counter runs its normal pattern for 16
   more ``clk_core`` cycles, so that every divided register takes its
   synchronous reset. Then the counter holds 0, so both gates are closed and
-  ``clk_half``, ``clk_smp``, ``clk_half_out`` and ``clk_smp_out`` stay low
-  until the reset ends. No divided period is ever shorter than its nominal
+  ``clk_half`` and ``clk_smp`` stay low until the reset ends. The forwarded
+  clocks ``clk_half_out`` and ``clk_smp_out`` pass a second clock gate, which
+  closes from the second ``clk_core`` edge of the reset, so the neighbors see
+  no edge during a reset. ``rst_n`` must stay low for at least 16
+  ``clk_core`` cycles. No divided period is ever shorter than its nominal
   one: the counter stops only at 0, after a ``clk_smp`` edge, and a gate
   closes only in the low phase of ``clk_core``, so a pulse that has begun is
   never cut.
