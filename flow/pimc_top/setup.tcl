@@ -28,6 +28,13 @@ set pin_groups {
 # Keep the clock generator out of the scan chains: phase counter, div_sync and slot flag
 set scan_exclude {u_clock_gen.*}
 
+# Clock tree: the channel's own mean insertion at SS, to which the top's
+# registers are matched behind the trunk, and the arrival at the clock gates,
+# late enough for the enables from the phase counter, which need about 85 ps
+# of setup, and early enough that the divided clocks start near the port's edge
+set channel_insertion 331.0
+set gate_insertion 250.0
+
 # Signal routing layers
 set signal_layers M2-M7
 
