@@ -37,7 +37,11 @@ proc report_scenes {stage} {
     foreach clock [all_clocks] {
       set name [get_name $clock]
       foreach {check delay} {setup max hold min} {
-        set worst [get_property [find_timing_paths -path_group $name -path_delay $delay -scenes $scene] slack]
+        set worst 0.0
+        set paths [find_timing_paths -path_group $name -path_delay $delay -scenes $scene]
+        if {[llength $paths] > 0} {
+          set worst [get_property $paths slack]
+        }
         set ends [find_timing_paths -path_group $name -path_delay $delay -scenes $scene \
           -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
         set total 0.0
