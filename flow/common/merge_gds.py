@@ -1,16 +1,17 @@
 # GDS merge
+import os
 import re
 import sys
 
 import pya
 
-# Take the files from KLayout's -rd variables
-lef_paths = lef_files.split()
+# Take the files from KLayout's -rd variables. The DEF reader looks for a
+# relative LEF path from the DEF's folder, so every path is made absolute.
+lef_paths = [os.path.abspath(path) for path in lef_files.split()]
 gds_paths = gds_files.split()
 empty_pattern = re.compile(allow_empty)
 
-# Read the DEF on the technology's layer map. Every LEF is named by its full
-# path, because the technology file's own paths count from the DEF's folder.
+# Read the DEF on the technology's layer map
 technology = pya.Technology()
 technology.load(technology_file)
 options = technology.load_layout_options
