@@ -35,12 +35,13 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 .PHONY: all channel top synth-channel synth-top floorplan-channel floorplan-top place-channel place-top \
   cts-channel route-channel eco-channel finish-channel gds-channel \
+  cts-top route-top eco-top finish-top gds-top \
   views-channel early-channel early-top check-floorplan check-floorplan-channel check-floorplan-top \
   clean-channel clean-top
 
 all: channel top
 channel: gds-channel views-channel
-top: place-top
+top: gds-top
 
 synth-channel: $(CHANNEL)/1_synth.v
 synth-top: $(TOP)/1_synth.v
@@ -53,6 +54,11 @@ route-channel: $(CHANNEL)/5_2_route.odb
 eco-channel: $(CHANNEL)/5_3_eco.odb
 finish-channel: $(CHANNEL)/6_final.odb
 gds-channel: $(CHANNEL)/6_final.gds
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
+finish-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
 
 # Synthesis
 $(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.flow.sdc constraints/%.func.sdc $$(RTL_$$*)
@@ -97,10 +103,13 @@ MERGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 MERGE_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/merge_gds.py
+BLOCK_LEFS_pimc_top = $(CHANNEL_VIEWS)/pimc_channel.lef
+BLOCK_GDS_pimc_top = $(CHANNEL)/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/merge_gds.py $$(BLOCK_GDS_$$*)
 	$(KLAYOUT) -zz -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd gds_file=$@ \
-	  -rd lef_files="$(MERGE_LEFS) $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	  -rd gds_files="$(MERGE_GDS)" -rd allow_empty='fake.*' -r flow/common/merge_gds.py 2>&1 | tee $(@D)/6_gds.log
+	  -rd lef_files="$(MERGE_LEFS) $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS_$*)" \
+	  -rd gds_files="$(MERGE_GDS) $(BLOCK_GDS_$*)" -rd allow_empty='fake.*' -r flow/common/merge_gds.py 2>&1 | tee $(@D)/6_gds.log
 
 # Channel views for the top from the routed channel, one corner a session; the slow one also writes the abstract
 views-channel: $(foreach corner,SS TT FF,$(CHANNEL_VIEWS)/pimc_channel_$(corner).lib)
