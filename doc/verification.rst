@@ -1,0 +1,184 @@
+Geocronite-PIMC verification
+============================
+
+Sign-off judges each level with its own checks. The project's own scripts
+cover the targets that sign-off does not measure: clock skew and insertion
+delay, timing of the flat design across the hierarchy, the outline, the SLVT
+share, and two short four-state simulations of the top. Each script has a
+make target, prints its progress and figures as it runs, and exits with 1 on
+a miss or when it cannot run.
+
+The scripts read the outputs of the last flow run under ``build/`` and never
+rebuild them, so you run the flow first. Every figure that misses is printed
+on a line that begins with ``MISS``, followed by its key and its figure.
+While it misses, that line stands in ``signoff/pending`` under the same key.
+These keys have no colon, so sign-off leaves them to the project.
+
+Scripts
+-------
+
+The scripts are in ``scripts/``.
+
+====================  ========================  ========================================  ============================================
+Target                Script                    Measures                                  Limit
+====================  ========================  ========================================  ============================================
+``check-clock-tree``  ``check_clock_tree.tcl``  skew on flop pairs that share a path,     skew 60 ps in a channel and 120 ps from top
+                                                and the insertion delay of every          to channel; insertion 380 ps (``clk_core``)
+                                                register, at SS and FF                    and 450 ps (divided) in a channel, 650 ps
+                                                                                          and 765 ps through the hierarchy
+``flat-timing``       ``flat_timing.tcl``       setup and hold of every clock, and the    no negative slack, a timed path through
+                                                worst paths through each channel          every interface, parasitics on every net
+                                                interface, on the flat block in both      with a load
+                                                modes at SS and FF
+``check-outline``     ``check_outline.py``      channel utilization, channel outline,     62 % within one point at the floorplan and
+                                                die aspect and plain channels, from the   at most 70 % when routed; height 1.4 times
+                                                DEFs                                      the width within 0.03; die 1.8 to 2.2 times
+                                                                                          as wide as high; plain channels at most
+                                                                                          12 um
+``check-slvt``        ``check_slvt.py``         SLVT share of the logic cells of each     28 %
+                                                level and of the whole block
+``reset-sim``         ``reset_outputs_tb.sv``   every control output of the top, from     none unknown from the 40th core cycle of
+                                                an unknown start, in and after reset      reset on; readies and valids low in reset
+``divider-sim``       ``divider_phase_tb.sv``   the edges of all five divider pairs       every divided edge of every channel on the
+                                                after reset and after scan exit           top's edge of that clock, and no other
+====================  ========================  ========================================  ============================================
+
+``make own-checks`` runs the first four. The timing scripts share
+``scripts/read_timing.tcl``, and the simulations ``scripts/run_sim.py``.
+
+Clock skew and insertion delay
+------------------------------
+
+The latency of a register is its clock arrival midway between the early and
+the late arrival, from the ``clk_core`` port, on the extracted wires of the
+corner and with the functional constraints. Skew is the capture register's
+latency minus the launch register's, as the reference document on skew,
+latency and insertion delay defines it, and both signs are held to the
+limit. A pair counts when a timing path runs from the launch register's
+clock pin to a data input of the capture register other than its scan input,
+so cross-ratio pairs such as a ``clk_core`` lane register into an
+``acc_bank`` register on ``clk_half`` are included. Macros are left out.
+
+At the top the script times the flat block. Inside each level it follows
+every register's fan-out. At each channel pin it joins every register that
+reaches the pin with every register that the pin reaches, and takes the
+extremes of their latencies for each pair of clocks. The top's registers
+that take part are the channel-facing group. The report gives the insertion
+delay of the AXI4-Lite port registers (``u_axil_port``), the channel-facing
+registers, the other top registers and the channel registers, each by clock,
+from the clock port, and for the channel registers also from their channel's
+clock pin.
+
+Flat timing
+-----------
+
+The script links the top's final netlist with the channel's, reads the
+channel's SPEF once for each copy with ``read_spef -path``, and then the
+top's SPEF. In shift mode it reads the top's shift constraints as they are.
+In functional mode it reads the top's functional constraints up to their
+section on the channel partitions. That section holds the multicycle paths
+that the channel's timing view needs, because the view clocks every channel
+register by its ``clk_core`` pin. In the flat design each channel copy gets
+its own ``clk_half`` and ``clk_smp`` on its gates instead, named
+``clk_half_u_ch0`` and so on, with the same edges and uncertainty as the
+top's, and the broadcast keeps its multicycle path of two core cycles. Every
+other transfer between the top and a channel is then timed between the real
+clocks in one cycle of the capturing clock.
+
+The report gives the worst slack, the total negative slack and the number of
+failing endpoints for each capture clock, and the worst setup and hold path
+through each channel interface: the basis broadcast, the RX input and output
+ports, the coefficient load, the configuration, the correlation read-back,
+the capture tap and status, reset and phase, and the scan ports. The full
+paths go to ``flat_paths_MODE_CORNER.txt`` beside the report.
+
+Both timing scripts fail when a net with a load has no parasitics. To look
+at a level that has not reached its final netlist, set ``CHECK_TOP_NETLIST``
+to a netlist written from its database by ``scripts/write_netlist.tcl`` and
+``CHECK_TOP_SPEF`` empty. The top's own wires then carry no parasitics, and
+the report says so.
+
+Outline and SLVT share
+----------------------
+
+The utilization counts every component of the DEF but the fillers, macros
+and taps included, over the bounding box of the rows. It is judged at the
+floorplan, where the channel outline is sized for 62%, and again on the
+routed channel, after the clock tree and repair. A plain channel is the gap
+between neighbouring channel copies in the top's DEF. The SLVT share counts
+logic cells, without fillers, taps and macros, and the whole block counts
+each channel copy.
+
+Simulations
+-----------
+
+Both testbenches drive the top from its ports and start every register
+unknown. They switch the design's own assertions off until reset has cleared
+the registers, because their reset terms are unknown from such a start, and
+the divider run again from scan entry, because shifting leaves the
+functional registers in no state that the assertions describe. Each runs three
+times: on the RTL, on the top's RTL with the channel's final netlist, and on
+both final netlists. The cells are modelled from their Liberty, and the clock
+gate by hand.
+
+The reset run holds ``rst_n`` and ``s_axil_aresetn`` low for 64 core cycles,
+then runs four stream paths at full rate, reads ``ID`` and writes ``CTRL``.
+It samples every control output in the high and in the low phase of each
+core cycle, because a forwarded clock can be unknown only while ``clk_core``
+is high.
+
+The divider run samples the top's ``clk_half_out`` and ``clk_smp_out`` and
+each channel's gate outputs in the high phase of every core cycle. After
+reset each channel must start within 80 core cycles and from then on fire on
+exactly the top's edges, and the top's periods must be 2 and 4 core cycles.
+The run then stops ``clk_core`` low three core edges after a ``clk_smp``
+edge, so that the top's counter is at 3 and ``div_sync`` is high, shifts 40
+``scan_clk`` cycles with ``scan_mode`` changed only while both clocks are
+low, and checks that ``div_sync`` is still high when shift ends. From the
+first core edge after that, all ten divided clocks must fire together.
+
+Last results
+------------
+
+These runs read the channel routed at 08:46 UTC on 2026-12-21 and the top
+placed at 08:24 UTC that day, with the scripts of commit ``5ab355e``. The top
+had no clock tree, routing or SPEF yet. Its figures below come from a netlist
+written from its placed database, so they show that the scripts run, and
+they judge nothing about the top's tree or its wires.
+
+=====================  ========================================================  ========================
+Check                  Figures                                                   Result
+=====================  ========================================================  ========================
+Clock tree, channel    SS: skew 15.1 to -16.7 ps over 215,342 pairs, every       pass
+                       clock pair within 16.7 ps; insertion ``clk_core`` 331.8
+                       to 352.1 ps, ``clk_half`` 339.8 to 354.0 ps, ``clk_smp``
+                       337.4 to 349.4 ps. FF: skew 11.8 to -8.5 ps; insertion
+                       at most 203.8, 207.7 and 205.0 ps
+Clock tree, top        channel pairs 15.2 to -16.7 ps at SS; top to channel up   not run on the routed
+                       to 4125 ps and insertion up to 7101 ps, from the placed   top
+                       top's unbuilt tree
+Flat timing            placed top: worst setup -5994.5 ps and hold -6637.3 ps    not run on the final
+                       in functional mode at SS, hold -9694.5 ps in shift mode   netlists
+                       at SS
+Outline                channel utilization 61.84% at the floorplan and 67.77%    pass, the top on its
+                       routed, outline 1.397; die 1.938 (placed top), plain      placed DEF
+                       channels 10.368 um
+SLVT share             channel 11.48%, top 15.11% (placed), whole block 11.87%   pass, the top on its
+                                                                                 placed DEF
+Reset simulation       13 control outputs known on the RTL, on the top's RTL     pass; both final
+                       with the channel's netlist, and on the placed top's       netlists not run
+                       netlist with the channel's
+Divider simulation     five divider pairs in phase after reset and after scan    pass; both final
+                       exit, on the same three views                             netlists not run
+=====================  ========================================================  ========================
+
+Each check was also seen to fail once on a bad input in a scratch copy. The
+skew limit set to 10 ps and the ``clk_core`` insertion limit to 300 ps gave
+seven misses on the channel, the largest -21.6 ps of skew and 337.0 ps of
+insertion. A channel SPEF cut after 39,999 of its 83,649 nets left 172,388
+drivers of the flat block without parasitics. Moving ``u_ch1`` 5 um east in
+the top's DEF gave a plain channel of 15.368 um. Renaming the channel's RVT
+cells to SLVT gave 85.21% in the channel. Cutting the input of the buffer
+that drives the channel's ``rx_in_tready`` left that output unknown in 1,118
+samples, and tying the channel's ``div_sync`` input low kept every channel's
+dividers stopped after reset.
