@@ -58,6 +58,9 @@ limit. A pair counts when a timing path runs from the launch register's
 clock pin to a data input of the capture register other than its scan input,
 so cross-ratio pairs such as a ``clk_core`` lane register into an
 ``acc_bank`` register on ``clk_half`` are included. Macros are left out.
+Pairs within the top are reported without a limit, because the AXI4-Lite
+port registers sit on an early branch on purpose and their staging registers
+do not.
 
 At the top the script times the flat block. Inside each level it follows
 every register's fan-out. At each channel pin it joins every register that

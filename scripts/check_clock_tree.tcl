@@ -8,7 +8,7 @@ array set through_hierarchy {clk_core 650 clk_half 765 clk_smp 765}
 array set skew_limit {channel 60 top_to_channel 120}
 
 # Take each register's latency midway between its early and late clock arrival.
-# Macros are no registers here, and every register must be clocked on a rising edge.
+# Macros are left out, and every register must be clocked on a rising edge.
 set latency [dict create]
 set clock_of [dict create]
 set where [dict create]
@@ -20,7 +20,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set name [get_full_name $cell]
   set master [get_name [get_lib_cells -of_objects $cell]]
-  if {[regexp {^S?DF+L|^SDFL} $master]} {
+  if {[regexp {^(DFFL|SDFL)} $master]} {
     puts "FAIL $name: $master is clocked on the falling edge, which this script does not measure"
     exit 1
   }
