@@ -14,7 +14,7 @@ eqcheck: eqcheck-channel eqcheck-top
 eqcheck-channel: $(CHANNEL)/6_final.odb
 	$(call eqcheck_level,pimc_channel,$<)
 
-eqcheck-top: $(TOP)/3_place.odb
+eqcheck-top: $(TOP)/6_final.odb
 	$(call eqcheck_level,pimc_top,$<)
 
 # Level, database of the last stage. eqcheck refuses links and inputs beside its job, so
