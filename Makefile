@@ -147,10 +147,10 @@ clean-top:
 # Equivalence of each level's last netlist with the RTL
 include tools/eqcheck.mk
 
-# Report check of each placed level, and of the routed channel's wiring
-.PHONY: check-flow check-flow-channel check-flow-channel-final check-flow-top
+# Report check of each placed level, and of each routed level's wiring
+.PHONY: check-flow check-flow-channel check-flow-channel-final check-flow-top check-flow-top-final
 
-check-flow: check-flow-channel check-flow-channel-final check-flow-top
+check-flow: check-flow-channel check-flow-channel-final check-flow-top check-flow-top-final
 
 check-flow-channel: $(CHANNEL)/3_place.odb
 	env FLOW_LEVEL=pimc_channel FLOW_RESULTS=$(CHANNEL) CHECK_DB=$< $(PNR) scripts/check_flow.tcl
@@ -160,6 +160,9 @@ check-flow-channel-final: $(CHANNEL)/6_final.odb
 
 check-flow-top: $(TOP)/3_place.odb
 	env FLOW_LEVEL=pimc_top FLOW_RESULTS=$(TOP) CHECK_DB=$< $(PNR) scripts/check_flow.tcl
+
+check-flow-top-final: $(TOP)/6_final.odb
+	env FLOW_LEVEL=pimc_top FLOW_RESULTS=$(TOP) CHECK_DB=$< CHECK_ROUTED=1 $(PNR) scripts/check_flow.tcl
 
 # Continuous integration, each step timed. A failed step fails the run, and
 # the later steps still run for their reports, except after a failed flow.
