@@ -1,4 +1,4 @@
-# Placed design check
+# Flow check of a placed or routed level
 source flow/common/setup.tcl
 source flow/$level/setup.tcl
 
@@ -41,6 +41,7 @@ read_db $database
 set block [ord::get_db_block]
 
 # Read the constraints, counting every message they raise
+set sdc_messages ""
 set read_failed [catch {tee -variable sdc_messages [list read_sdc $sdc]} read_error]
 set sdc_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $sdc_messages]
 if {$read_failed} {
