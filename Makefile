@@ -235,7 +235,7 @@ CHECK_TIMING = env CHECK_CHANNEL_NETLIST=$(CHANNEL)/6_final.v CHECK_CHANNEL_SPEF
 .PHONY: own-checks check-clock-tree check-clock-tree-channel check-clock-tree-top flat-timing check-outline check-slvt
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock-tree flat-timing check-outline check-slvt
+	$(MAKE) --no-print-directory -k check-clock-tree flat-timing check-outline check-slvt reset-sim divider-sim
 
 check-clock-tree: check-clock-tree-channel check-clock-tree-top
 
@@ -260,3 +260,27 @@ check-outline:
 
 check-slvt:
 	python3 scripts/check_slvt.py --channel $(CHANNEL)/6_final.def --top $(CHECK_TOP_DEF)
+
+# Four-state simulations of the top: the control outputs after reset, and the
+# divider phase after reset and after scan exit, on the RTL, with the channel's
+# final netlist, and on both final netlists. The simulator's command line is
+# the scan shift simulation's, from the tools' include.
+SIM_BENCH_reset = reset_outputs
+SIM_BENCH_divider = divider_phase
+OWN_SIM = env SIM_RUN='$(SCAN_SIM_RUN)' python3 scripts/run_sim.py --models $(wildcard rtl/models/*.sv) \
+  --libraries $(CELL_LIBS_SS)
+
+.PHONY: reset-sim divider-sim
+
+reset-sim divider-sim: %-sim:
+	@mkdir -p $(CHECKS)/sim
+	status=0; bench="--bench scripts/$(SIM_BENCH_$*)_tb.sv --top $(SIM_BENCH_$*)_tb"; \
+	$(OWN_SIM) $$bench --view rtl --work $(CHECKS)/sim/$*_rtl --sources $(RTL_pimc_top) || status=1; \
+	$(OWN_SIM) $$bench --view "channel netlist" --work $(CHECKS)/sim/$*_channel_netlist \
+	  --sources $(COMMON_RTL) $(TOP_RTL) $(CHANNEL)/6_final.v --define CHANNEL_NETLIST || status=1; \
+	if [ -e $(TOP)/6_final.v ]; then \
+	  $(OWN_SIM) $$bench --view netlists --work $(CHECKS)/sim/$*_netlists \
+	    --sources $(TOP)/6_final.v $(CHANNEL)/6_final.v --define CHANNEL_NETLIST TOP_NETLIST || status=1; \
+	else \
+	  echo "FAIL netlists view not run: no $(TOP)/6_final.v yet"; status=1; \
+	fi; exit $$status
