@@ -43,7 +43,7 @@ Target                Script                    Measures                        
                                                 after reset and after scan exit           top's edge of that clock, and no other
 ====================  ========================  ========================================  ============================================
 
-``make own-checks`` runs the first four. The timing scripts share
+``make own-checks`` runs them all. The timing scripts share
 ``scripts/read_timing.tcl``, and the simulations ``scripts/run_sim.py``.
 
 Clock skew and insertion delay
