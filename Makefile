@@ -77,7 +77,8 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/common/floorplan.tcl flow/
     flow/$$*/floorplan.tcl $(FLOW_COMMON) $$(VIEWS_$$*)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/common/place.tcl flow/common/report.tcl $(FLOW_COMMON)
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/common/place.tcl flow/common/stitch.tcl flow/common/report.tcl \
+    $(FLOW_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/place.tcl 2>&1 | tee $(@D)/3_place.log
 
 # Clock tree, routing, a timing ECO on the routed database, and fill

@@ -33,6 +33,9 @@ if {[info exists keep_port_buffers] && $keep_port_buffers} {
 # Place with ideal clocks, weighted by timing
 global_placement -timing_driven -density $place_density
 
+# Stitch the scan chains by placement
+source flow/common/stitch.tcl
+
 # Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement
 repair_design
