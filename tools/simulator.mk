@@ -1,0 +1,5 @@
+# Simulator command line for the scan shift simulation
+
+# poppy compiles and runs at once, in four states. One thread is the fastest
+# here: the shift toggles every register each cycle, and four took 17 times as long.
+SCAN_SIM_RUN = poppy sim --threads 1
