@@ -132,6 +132,32 @@ check-floorplan-channel: $(CHANNEL)/3_place.odb
 check-floorplan-top: $(TOP)/3_place.odb
 	env FLOW_LEVEL=pimc_top CHECK_DB=$< $(PNR) scripts/check_floorplan.tcl
 
+# Scan shift simulation through every chain of each level's last netlist, the
+# routed one or else the placed one. The top's chains 8 to 39 run through the
+# channels, whose netlist it includes.
+include tools/simulator.mk
+.PHONY: scan-sim-channel scan-sim-top
+SCAN_SIM = $(BUILD)/scan_sim
+SCAN_SIM_STAGE_pimc_channel = 6_final
+SCAN_SIM_STAGE_pimc_top = $(if $(wildcard $(TOP)/6_final.odb),6_final,3_place)
+
+$(SCAN_SIM)/%/netlist.v: $(BUILD)/%/$$(SCAN_SIM_STAGE_$$*).odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	env NETLIST_DB=$< NETLIST_OUT=$@ NETLIST_REMOVE_PORTS= $(PNR) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { cat $(@D)/netlist.log; exit 1; }
+
+scan-sim-channel: $(SCAN_SIM)/pimc_channel/netlist.v scripts/scan_shift_sim.tcl
+	env SCAN_SIM_RUN='$(SCAN_SIM_RUN)' tclsh scripts/scan_shift_sim.tcl pimc_channel $(SCAN_SIM)/pimc_channel \
+	  netlists=$< models="$(foreach macro,$(MACROS_pimc_channel),rtl/models/$(macro).sv)" \
+	  chain_reports=$(CHANNEL)/reports/scan_chains.txt libraries="$(CELL_LIBS_SS)"
+
+scan-sim-top: $(SCAN_SIM)/pimc_top/netlist.v $(SCAN_SIM)/pimc_channel/netlist.v scripts/scan_shift_sim.tcl
+	env SCAN_SIM_RUN='$(SCAN_SIM_RUN)' tclsh scripts/scan_shift_sim.tcl pimc_top $(SCAN_SIM)/pimc_top \
+	  netlists="$(SCAN_SIM)/pimc_top/netlist.v $(SCAN_SIM)/pimc_channel/netlist.v" \
+	  models="$(foreach macro,$(MACROS_pimc_top) $(MACROS_pimc_channel),rtl/models/$(macro).sv)" \
+	  chain_reports="$(TOP)/reports/scan_chains.txt $(foreach channel,0 1 2 3,$(CHANNEL)/reports/scan_chains.txt)" \
+	  libraries="$(CELL_LIBS_SS)"
+
 # Early sign-off on the placed DEF
 early-channel: $(CHANNEL)/3_place.odb
 	signoff run -j 4 signoff/pimc_channel.toml --early $(CHANNEL)/3_place.def --out $(BUILD)/signoff_early_ch
