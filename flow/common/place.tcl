@@ -11,9 +11,9 @@ buffer_ports
 
 # Keep each port buffer where the level asks for it, because setup repair
 # may otherwise take it out with the loads that it buffers anew
+set port_buffers {}
 if {[info exists keep_port_buffers] && $keep_port_buffers} {
   set block [ord::get_db_block]
-  set port_buffers {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set net [[$block findBTerm [get_name $port]] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
@@ -21,11 +21,9 @@ if {[info exists keep_port_buffers] && $keep_port_buffers} {
     }
     set buffer [[lindex [$net getITerms] 0] getInst]
     if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+      $buffer setDoNotTouch 1
       lappend port_buffers $buffer
     }
-  }
-  foreach buffer $port_buffers {
-    $buffer setDoNotTouch 1
   }
   puts "Port buffers kept: [llength $port_buffers]"
 }
@@ -35,6 +33,28 @@ global_placement -timing_driven -density $place_density
 
 # Stitch the scan chains by placement
 source flow/common/stitch.tcl
+
+# Move each kept port buffer beside its pin and hold it there, so that it
+# drives the port's wire rather than its logic's
+if {[llength $port_buffers] > 0} {
+  set core [$block getCoreArea]
+  foreach buffer $port_buffers {
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+        set box [[lindex [[$iterm getNet] getBTerms] 0] getBBox]
+      }
+    }
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+  }
+  detailed_placement
+  foreach buffer $port_buffers {
+    $buffer setPlacementStatus FIRM
+  }
+}
 
 # Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement
