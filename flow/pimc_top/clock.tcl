@@ -32,16 +32,23 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
 }
 
 # Place the root mux under the clk_core port on the top row, and the gates
-# in the rows just below
+# with the phase counter's registers, which drive their enables, in the rows
+# just below
 set core_box [$block getCoreArea]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set root_x [microns [expr {([$clock_port_box xMin] + [$clock_port_box xMax]) / 2}]]
 set root_y [expr {[microns [$core_box yMax]] - $row_height}]
 place_inst -name [$root_mux getName] \
   -location [list [expr {$root_x - [microns [[$root_mux getMaster] getWidth]] / 2}] $root_y]
-set x [expr {$root_x - 4.0}]
-foreach pin $gate_pins {
+set generator {}
+foreach pin [concat $gate_pins $register_pins] {
   set inst [$block findInst [get_name [get_property $pin instance]]]
+  if {[string match u_clock_gen.* [$inst getName]]} {
+    lappend generator $inst
+  }
+}
+set x [expr {$root_x - 6.0}]
+foreach inst $generator {
   place_inst -name [$inst getName] -location [list $x [expr {$root_y - 4 * $row_height}]]
   set x [expr {$x + [microns [[$inst getMaster] getWidth]] + 0.5}]
 }
@@ -58,10 +65,10 @@ set trunk_head [insert_buffer -load_pins $channel_pins -buffer_cell $trunk_buffe
 set register_feed [insert_buffer -load_pins $register_pins -buffer_cell $feed_buffer \
   -location [list [expr {$root_x + 2.0}] $feed_y] -buffer_name clock_register_feed -net_name clock_register_feed]
 
-# Hold the root, the feeds and the gates where they were placed
+# Hold the root, the feeds, the gates and the counter where they were placed
 detailed_placement
 foreach name [concat [list [$root_mux getName] [get_name $gate_feed] [get_name $trunk_head] [get_name $register_feed]] \
-    [lmap pin $gate_pins {get_name [get_property $pin instance]}]] {
+    [lmap inst $generator {$inst getName}]] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -102,14 +109,80 @@ foreach cell $trunk_cells {
 set_net_routing -layers M6-M7 [lmap net $trunk_nets {$net getName}]
 puts "Clock trunk: [llength $trunk_cells] buffers, [llength $gate_pins] gates at the root"
 
-# Build the top's own trees with the tree builder, below the root, the trunk
-# and the gates' feed, which stay as placed. The AXI4-Lite port registers are
-# asked for 170 ps before the rest of clk_half, because the read data must
-# leave in time for the port budget, and the builder takes that as skew on purpose.
+# Tell whether a cell drives a port
+proc drives_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the AXI4-Lite port registers, with every other clk_half register that
+# drives an AXI4-Lite output, such as the reset that drops the readies
+set half_gate [$block findInst [get_name [get_property [get_property [get_clocks clk_half] sources] instance]]]
+set smp_gate [$block findInst [get_name [get_property [get_property [get_clocks clk_smp] sources] instance]]]
+set half_net [[$half_gate findITerm GCLK] getNet]
+set port_pins [get_pins -hierarchical u_axil_port.*/CLK]
+foreach pin [get_fanin -to [get_ports -filter "direction == output" s_axil_*] -startpoints_only] {
+  set inst [$block findInst [get_name [get_property $pin instance]]]
+  if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] eq $half_net
+      && $pin ni $port_pins} {
+    lappend port_pins $pin
+  }
+}
+
+# Split each gate's output, beside the gate, into a feed for the AXI4-Lite
+# port registers on clk_half and one for its other registers. A forwarded
+# clock's buffer stays on the gate itself.
+set gate_nets {}
+foreach gate [list $half_gate $smp_gate] name {half smp} {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  lappend gate_nets [$gate_net getName]
+  set port_loads {}
+  set register_loads {}
+  foreach pin [get_pins -of_objects [get_nets [$gate_net getName]] -filter "direction == input"] {
+    if {[drives_port [$block findInst [get_name [get_property $pin instance]]]]} {
+      continue
+    }
+    if {$pin in $port_pins} {
+      lappend port_loads $pin
+    } else {
+      lappend register_loads $pin
+    }
+  }
+  lassign [$gate getLocation] x y
+  set location [list [microns $x] [expr {[microns $y] - $row_height}]]
+  set feed($name) [get_name [insert_buffer -load_pins $register_loads -buffer_cell $feed_buffer \
+    -location $location -buffer_name clock_${name}_feed -net_name clock_${name}_feed]]
+  if {[llength $port_loads] > 0} {
+    set feed(port) [get_name [insert_buffer -load_pins $port_loads -buffer_cell $feed_buffer \
+      -location $location -buffer_name clock_port_feed -net_name clock_port_feed]]
+  }
+}
+foreach name [array names feed] {
+  [$block findInst $feed($name)] setDoNotTouch 1
+}
+
+# Find the registers that drive the gates' enables, the phase counter among them
+set enable_pins {}
+foreach pin [get_fanin -to [list [$half_gate getName]/ENA [$smp_gate getName]/ENA] -startpoints_only] {
+  if {[string match */CLK [get_full_name $pin]]} {
+    lappend enable_pins $pin
+  }
+}
+
+# Build the top's own trees with the tree builder below the feeds. The root,
+# the trunk, the gates and their outputs stay as placed. The registers that
+# drive the gates' enables are asked for 60 ps before the rest of clk_core,
+# because an enable needs about 85 ps of setup, and the builder takes that as
+# skew on purpose. Some of them also drive the channels, which keeps the
+# offset well inside the 120 ps allowed between the levels.
 set gate_feed_net [[[$block findInst [get_name $gate_feed]] findITerm Y] getNet]
-set_cts_config -skip_nets [concat [list [$root_net getName] [$gate_feed_net getName]] \
+set_cts_config -skip_nets [concat [list [$root_net getName] [$gate_feed_net getName]] $gate_nets \
   [lmap net $trunk_nets {$net getName}]]
-set_clock_latency -170 [get_pins -hierarchical u_axil_port.*/CLK]
+set_clock_latency -60 $enable_pins
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 20 -latency_as_skew
 
 # Give the mean functional arrival at SS of some of the pins, midway between early and late
@@ -130,30 +203,16 @@ proc mean_arrival {pins clock} {
   expr {$total / $count}
 }
 
-# Tell whether a cell drives a port
-proc drives_port {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Lengthen a tree's head by clock buffers until its registers reach the
-# target. A forwarded clock's buffer, which drives a port, stays at the head.
-proc match_insertion {driver output pins clock target} {
+# Lengthen a feed by clock buffers until its registers reach the target
+proc match_insertion {feed pins clock target} {
   set block [ord::get_db_block]
   set stages 0
   set arrival [mean_arrival $pins $clock]
   while {$target - $arrival > 10.0} {
-    set inst [$block findInst $driver]
-    set loads {}
-    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-      if {[$iterm isInputSignal] && ![drives_port [$iterm getInst]]} {
-        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
-    }
+    set inst [$block findInst $feed]
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }]
     lassign [$inst getLocation] x y
     set cell [insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
       -location [list [microns $x] [microns $y]] -buffer_name clock_delay -net_name clock_delay]
@@ -162,28 +221,27 @@ proc match_insertion {driver output pins clock target} {
     set arrival [mean_arrival $pins $clock]
   }
   puts [format "Clock delay: %d buffers behind %s, %s registers at %.1f ps against %.1f ps" \
-    $stages $driver $clock $arrival $target]
+    $stages $feed $clock $arrival $target]
 }
 
-# Keep the registers of a clock, leaving out the channels and those that match a pattern
-proc clock_registers {clock exclude} {
+# Keep the registers of a clock, leaving out the channels and the AXI4-Lite port registers
+proc clock_registers {clock} {
   lmap pin [all_registers -clock $clock -clock_pins] {
-    expr {[string match $exclude [get_full_name $pin]] ? [continue] : $pin}
+    expr {[string match u_ch* [get_full_name $pin]] || $pin in $::port_pins ? [continue] : $pin}
   }
 }
 
-# Delay the gates to their own target, and match the top's registers on every
-# clock to the channels' registers, which the trunk reaches and which add the
-# channel's own insertion
+# Delay the gates and the AXI4-Lite port registers to their own targets, and
+# match the top's other registers on every clock to the channels' registers,
+# which the trunk reaches and which add the channel's own insertion
 set_propagated_clock [all_clocks]
 set target [expr {[mean_arrival [get_pins u_ch*/clk_core] clk_core] + $channel_insertion}]
 set delay_cells {}
-match_insertion [get_name $gate_feed] Y $gate_pins clk_core $gate_insertion
-match_insertion [get_name $register_feed] Y [clock_registers clk_core u_ch*] clk_core $target
-foreach clock {clk_half clk_smp} {
-  set gate [get_name [get_property [get_property [get_clocks $clock] sources] instance]]
-  match_insertion $gate GCLK [clock_registers $clock u_axil_port.*] $clock $target
-}
+match_insertion [get_name $gate_feed] $gate_pins clk_core $gate_insertion
+match_insertion $feed(port) $port_pins clk_half $port_insertion
+match_insertion [get_name $register_feed] [clock_registers clk_core] clk_core $target
+match_insertion $feed(half) [clock_registers clk_half] clk_half $target
+match_insertion $feed(smp) [clock_registers clk_smp] clk_smp $target
 foreach name $delay_cells {
   [$block findInst $name] setDoNotTouch 1
 }

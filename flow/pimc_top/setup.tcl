@@ -29,11 +29,16 @@ set pin_groups {
 set scan_exclude {u_clock_gen.*}
 
 # Clock tree: the channel's own mean insertion at SS, to which the top's
-# registers are matched behind the trunk, and the arrival at the clock gates,
-# late enough for the enables from the phase counter, which need about 85 ps
-# of setup, and early enough that the divided clocks start near the port's edge
+# registers are matched behind the trunk, and the arrival at the clock gates.
+# The gates' enables come from the phase counter, on the late tree beside
+# them, and need about 85 ps of setup, while the RX budgets want the divided
+# clocks to start as near the port's edge as that allows.
 set channel_insertion 331.0
-set gate_insertion 250.0
+set gate_insertion 120.0
+
+# The AXI4-Lite port registers' arrival at SS, early enough that their
+# outputs leave within the port budget
+set port_insertion 470.0
 
 # Signal routing layers
 set signal_layers M2-M7
