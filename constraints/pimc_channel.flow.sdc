@@ -9,3 +9,14 @@ set_input_delay {*}$outside -max 250 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 0 [get_ports scan_mode]
 set_input_delay {*}$outside -min 0 [get_ports scan_mode]
+
+# Shift budgets of the ports that reach top ports, whose minimum lies below
+# the functional one. scan_clk enters on the clk_core pin, so these budgets
+# count from a clk_core edge at the pin, and hold repair pads them for shift.
+set_input_delay -clock clk_core -min -240 [get_ports scan_in*]
+set_input_delay -clock clk_core -min -240 -add_delay [get_ports {rx_in_tdata* rx_in_tvalid}]
+
+# scan_in reaches the chains' SI pins only, which functional mode never
+# selects. Its functional setup is not checked, because the padding that shift
+# hold needs is longer than the core cycle at the slow corner.
+set_false_path -setup -from [get_ports scan_in*]

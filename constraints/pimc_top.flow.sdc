@@ -14,3 +14,21 @@ set_input_delay -clock clk_core -min 0 [get_ports scan_mode]
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 set_clock_groups -physically_exclusive -group scan_clk \
   -group {clk_core clk_half clk_smp clk_half_out clk_smp_out}
+set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Shift budgets of every data port on scan_clk beside the functional ones, so
+# that hold repair pads them for shift too
+set shift_inputs [get_ports {tx_in_tdata* tx_in_tvalid* rx_in_tdata* rx_in_tvalid* s_axil_* scan_in*}]
+set shift_inputs [get_ports -filter "direction == input" $shift_inputs]
+set shift_outputs [get_ports {tx_in_tready* rx_in_tready* rx_out_* s_axil_* scan_out*}]
+set shift_outputs [get_ports -filter "direction == output" $shift_outputs]
+set_input_delay -clock scan_clk -max 1500 -add_delay $shift_inputs
+set_input_delay -clock scan_clk -min 0 -add_delay $shift_inputs
+set_output_delay -clock scan_clk -max 1500 -add_delay $shift_outputs
+set_output_delay -clock scan_clk -min 0 -add_delay $shift_outputs
+
+# scan_in reaches the chains' SI pins only, which functional mode never
+# selects. Its functional setup is not checked, because the padding that shift
+# hold needs is longer than the core cycle at the slow corner.
+set_false_path -setup -from [get_ports scan_in*]

@@ -11,17 +11,19 @@ File                     Read by                Purpose
 ``pimc_top.func.sdc``    sign-off               functional mode of the top
 ``pimc_top.shift.sdc``   sign-off               scan shift mode of the top
 ``pimc_top.flow.sdc``    synthesis and layout   functional mode with the scan
-                                                controls free, and ``scan_clk``
+                                                controls free, ``scan_clk`` and
+                                                the shift budgets of the ports
 ``pimc_channel.*.sdc``   the same               the same for the channel partition
 =======================  =====================  =====================================
 
 The mode files hold ``scan_mode`` and ``scan_en`` by case analysis, low in
 functional mode and high in shift mode. The flow's file reads the functional
-file and then frees both controls, so that the timer sees every scan shift
-path and hold repair pads them. At the top it also creates ``scan_clk``,
-which reaches the registers through the clock mux only when ``clk_core`` does
-not, so the two are physically exclusive there. No file other than the
-flow's has a clock group.
+file, frees both controls and adds the shift budgets that are tighter than the
+functional ones, so that the timer sees every scan shift path and hold repair
+pads them (see *Layout flow*). At the top it also creates ``scan_clk``, which
+reaches the registers through the clock mux only when ``clk_core`` does not,
+so the two are physically exclusive there. No file other than the flow's has a
+clock group.
 
 Clocks
 ------
@@ -82,7 +84,9 @@ every port, shift      ``scan_clk``    1500, 0             1500, 0
 =====================  ==============  ==================  ==================
 
 In functional mode the scan data ports stay timed on ``clk_core``, with 35%
-of its cycle for the outside. ``rst_n`` is asynchronous and reaches only the
+of its cycle for the outside. The setup side of ``scan_in`` cannot be met
+together with its shift hold (see *Shift mode budgets*), and the flow leaves it
+unchecked. ``rst_n`` is asynchronous and reaches only the
 reset synchronizers, so it has a bound of one period on its delay and no hold
 check.
 
@@ -102,10 +106,6 @@ Ports               Bound     Top budget   Trunk insertion   Channel budget
 ``rx_in_tvalid``    min       150          240               -90
 ``rx_in_tready``,   max       1844         240               2084
 ``rx_out_*``        min       0            240               240
-every port, shift   in max    1500         240               1260
-                    in min    0            240               -240
-                    out max   1500         240               1740
-                    out min   0            240               240
 ==================  ========  ===========  ================  ==============
 
 The channel pads its RX input hold for the whole hierarchy's insertion, which
@@ -134,6 +134,98 @@ Ports                                   Clock           Cycle (ps)     Top's sha
 ======================================  ==============  =============  ===========
 
 These budgets are in ``signoff/pimc_channel.toml``, which is not locked.
+
+Shift mode budgets
+------------------
+
+In shift mode ``scan_clk`` enters the top's clock mux and reaches every
+register of both levels through the same trunk, gates and subtrees as
+``clk_core``. The channel sees it on its ``clk_core`` pin. Each channel port
+then takes one of two budgets, depending on what lies on the other side.
+
+The inner ports (``rst_core_n``, ``basis_*``, ``coef_*``, ``cfg_*``,
+``acc_rd_*``, ``rx_tap_*`` and ``status``) are launched or captured by top
+registers on the same tree. Those registers keep their arrival against the
+channel's registers in shift mode, and the same cells and wires lie between
+them, so each of these ports keeps its functional budget, counted from the
+mean arrival of ``scan_clk``. The minimum stays 0 ps, as in functional mode,
+and the maximum leaves far more slack in the 5 ns shift cycle.
+
+The ports that reach top ports through port buffers only (``rx_in_*``,
+``rx_in_tready``, ``rx_out_*``, ``scan_in`` and ``scan_out``) take the
+top's shift budget of 1.5 ns each way, moved to the channel pin by the
+trunk's 240 ps, as pin timing:
+
+========  ===========  ================  ==============
+Bound     Top budget   Trunk insertion   Channel budget
+          (ps)         (ps)              (ps)
+========  ===========  ================  ==============
+in max    1500         240               1260
+in min    0            240               -240
+out max   1500         240               1740
+out min   0            240               240
+========  ===========  ================  ==============
+
+The top forces ``div_sync`` low while ``scan_mode`` is high, so that no stale
+pulse reloads a channel's phase counter at scan exit. The channel's shift
+file therefore holds ``div_sync`` at 0 by case analysis.
+
+The -240 ps minimum asks the channel to pad each such input for the trunk and
+its own insertion. With the planned 360 ps of channel insertion at the slow
+corner, that is 240 + 360 + 8 = 608 ps of path. The budget stays 240 ps at
+the fast corner, where the channel's insertion is about 200 ps, so such an
+input still needs about 450 ps of fast-corner delay. Delay cells are about
+three times slower at the slow corner, so that padding takes well over 1 ns
+there, out of the setup budget that functional mode leaves the same path.
+
+Scan chains
+-----------
+
+Each level has 8 chains of its own, from ``scan_in[i]`` to ``scan_out[i]``
+for chain ``i``. A channel's chains pass straight through the top, from
+``scan_in[8c+8+i]`` to ``scan_out[8c+8+i]`` for chain ``i`` of channel ``c``,
+so no chain crosses between levels. The top gates every scan output with
+``scan_mode``, so functional mode has no path through them. The chains are stitched by placement after global
+placement, in equal lengths. Each clock's registers are ordered along a
+serpentine of horizontal stripes, and the order is cut into the chains, so
+that at most two chains at each level join two clocks. The counters, the
+``div_sync`` registers, a channel's gate and reset sequencing, the top's
+reset sequencing and the reset synchronizers stay out of the chains.
+
+=========  ======  ==============================================  ======
+Level      Chain   Registers                                       Length
+=========  ======  ==============================================  ======
+channel    0-2     ``clk_core``                                    2690
+channel    3       1611 ``clk_core``, 1079 ``clk_half``            2690
+channel    4, 5    ``clk_half``                                    2689
+channel    6       2206 ``clk_half``, 483 ``clk_smp``              2689
+channel    7       ``clk_smp``                                     2689
+top        0, 1    ``clk_core``                                    600
+top        2       488 ``clk_core``, 112 ``clk_half``              600
+top        3-6     ``clk_half``                                    600
+top        7       247 ``clk_half``, 353 ``clk_smp``               600
+=========  ======  ==============================================  ======
+
+Every scan flop has an inverted output only, so a chain inverts its data once
+for each flop. A bit shifted into a chain of odd length comes out inverted.
+
+Layout flow
+-----------
+
+The flow's file keeps the functional budgets and adds the shift budgets that
+ask more. In the channel, ``scan_clk`` arrives on the ``clk_core`` pin and
+reaches the same registers through the same gates, so the shift minimum of
+-240 ps on ``scan_in``, ``rx_in_tdata`` and ``rx_in_tvalid`` is timed from a
+``clk_core`` edge at the pin. That is the check that shift mode makes. The
+chain hops themselves are register to register paths on the functional
+clocks, whose hold check is the same as in shift mode, and with ``scan_en``
+and ``scan_mode`` free the timer sees them through every scan flop and
+clock gate. At the top, the shift budgets of every data port are set on
+``scan_clk`` beside the functional ones.
+
+``scan_in`` reaches the chains' SI pins only, which functional mode never
+selects. The padding that shift hold asks for there is longer than the core
+cycle at the slow corner, so the flow does not check its functional setup.
 
 Drivers and loads
 -----------------

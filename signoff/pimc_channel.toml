@@ -33,10 +33,11 @@ output_ns = [0.240, 2.084]
 against = "pin"
 
 # Interfaces to the top's registers: the top takes 35% of the cycle that the transfer has,
-# and 400 ps of a core cycle for reset and phase, which cross the band on long wires
+# and 400 ps of a core cycle for reset and phase, which cross the band on long wires.
+# Those registers share the channel's clock tree in shift mode too, so the budgets hold there.
 [[timing.port]]
 name = "rst_core_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
@@ -46,33 +47,33 @@ input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "basis_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "coef_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "acc_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "rx_tap_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 1.000]
 
 [[timing.port]]
 name = "status*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 1.000]
 
 [[timing.port]]
@@ -85,7 +86,8 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.250]
 
-# Scan shift: the top's budget moved to the channel pin
+# Scan shift: the top's budget moved to the channel pin, for the ports that reach
+# top ports through port buffers only (RX stream and scan data)
 [[timing.port]]
 name = "*"
 modes = ["shift"]
