@@ -98,6 +98,9 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb flow/common/finish.tcl $(STAGE_CO
 
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb ;
 
+# Keep the final DEF and SPEF, which sign-off and the own checks read, though make meets them only on the way
+.PRECIOUS: $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef
+
 # GDS merge of the routed DEF with the cells' drawn layouts; macros without one keep their abstract
 KLAYOUT ?= klayout
 MERGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
