@@ -183,6 +183,7 @@ module ls_refine #(
   logic [1:0]  snapshot;
   logic [3:0]  drain_index;
   logic [3:0]  drain_last;
+  logic        drain_final;
   logic        pass_done;
   logic        pass_final;
   logic        pipeline_empty;
@@ -245,7 +246,15 @@ module ls_refine #(
   logic [4:0]   drain_row;
   logic [4:0]   drain_column;
   logic         drain_valid;
-  logic [9:0]   drain_word;
+  logic [4:0]   target_row;
+  logic [4:0]   target_column;
+  logic         entry_valid;
+  logic [4:0]   entry_row;
+  logic [4:0]   entry_column;
+  logic [9:0]   entry_word;
+  logic         entry_mac;
+  logic         entry_mirror;
+  logic [1:0]   entry_read_slot;
   logic signed [39:0] drain_real;
   logic signed [39:0] drain_imag;
   logic signed [39:0] drain_imag_negated;
@@ -414,15 +423,17 @@ module ls_refine #(
 
   assign pass_phase = (phase == PHASE_GRAM) || (phase == PHASE_CROSS);
   assign pass_clear = pass_phase && (pass_state == PASS_START);
-  assign pass_done = (pass_state == PASS_DRAIN) && (drain_index == drain_last) && (snapshot == 2'd0);
+  assign pass_done = (pass_state == PASS_DRAIN) && drain_final && (snapshot == 2'd0);
   assign pass_final = (phase == PHASE_CROSS) ? ((cross_term == 3'd7) && (cross_pass == 3'd5)) :
                                                ((group == 4'd11) && (group_pass == 2'd1));
 
   // Run each pass to step 509, 510 and 511, draining the sums after each.
   // A Gram sum stopped one or two steps early is the entry one or two taps further down its lag diagonal.
+  // The drain index runs a cycle ahead of the entry being written.
   always_ff @(posedge clk_half) begin
     if (!rst_half_n || !pass_phase) begin
       pass_state <= PASS_START;
+      drain_index <= '0;
       group <= '0;
       group_pass <= '0;
       cross_term <= '0;
@@ -447,14 +458,15 @@ module ls_refine #(
           end
         end
         PASS_WAIT: begin
-          drain_index <= '0;
           if (pipeline_empty) begin
+            drain_index <= drain_index + 4'd1;
             pass_state <= PASS_DRAIN;
           end
         end
         default: begin
           drain_index <= drain_index + 4'd1;
-          if (drain_index == drain_last) begin
+          if (drain_final) begin
+            drain_index <= '0;
             if (snapshot == 2'd0) begin
               pass_state <= PASS_START;
               if (phase == PHASE_CROSS) begin
@@ -704,7 +716,9 @@ module ls_refine #(
                             stream_tag[4].valid || stream_tag[5].valid || stream_tag[6].valid ||
                             stream_tag[7].valid || slot_active || mac_busy[0] || mac_busy[1]);
 
-  // Name the Gram entry or cross-correlation that a drain cycle writes
+  // Name the Gram entry or cross-correlation that the next drain cycle writes.
+  // Its word is 24 times the target row plus the target column, and the cross-correlations
+  // take rows 24 to 27.
   always_comb begin
     drain_slot = slot_entry(triangle, group_pass, drain_index[3:1], diagonal_stream);
     drain_mirror = drain_index[0];
@@ -714,27 +728,48 @@ module ls_refine #(
     drain_column = 5'(3 * term_select(drain_slot.stream_b)) + 5'(drain_tap_b);
     if (phase == PHASE_CROSS) begin
       drain_mac = drain_index[0];
-      mac_read_slot = '0;
       drain_valid = 1'b1;
-      drain_word = 10'd576 + 10'(24 * cross_channel[drain_mac]) + 10'(3 * cross_term) + 10'(cross_tap[drain_mac]);
+      target_row = 5'd24 + 5'(cross_channel[drain_mac]);
+      target_column = 5'(3 * cross_term) + 5'(cross_tap[drain_mac]);
     end else begin
       drain_mac = drain_index[1];
-      mac_read_slot = drain_index[3:2];
       drain_valid = drain_slot.valid && (drain_tap_a <= 3'd2) && (drain_tap_b <= 3'd2) &&
                     !(drain_mirror && (drain_row == drain_column));
       if (drain_mirror) begin
-        drain_word = 10'(24 * drain_column) + 10'(drain_row);
+        target_row = drain_column;
+        target_column = drain_row;
       end else begin
-        drain_word = 10'(24 * drain_row) + 10'(drain_column);
+        target_row = drain_row;
+        target_column = drain_column;
       end
     end
-    drain_real = mac_read_real[drain_mac];
-    drain_imag = mac_read_imag[drain_mac];
+  end
+
+  // Register the decoded entry for the next cycle's write
+  always_ff @(posedge clk_half) begin
+    drain_final <= (drain_index == drain_last);
+    entry_valid <= drain_valid;
+    entry_row <= target_row;
+    entry_column <= target_column;
+    entry_mac <= drain_mac;
+    entry_mirror <= drain_mirror;
+    entry_read_slot <= drain_index[3:2];
+  end
+
+  // Read slot 0 for a cross-correlation. Selecting it here by the phase lets synthesis see
+  // that the other slots hold Gram sums only, so it drops their unused top bits.
+  assign mac_read_slot = (phase == PHASE_CROSS) ? 2'd0 : entry_read_slot;
+  assign entry_word = 10'(24 * entry_row) + 10'(entry_column);
+
+  // Scale the entry's sum for storing
+  always_comb begin
+    drain_real = mac_read_real[entry_mac];
+    drain_imag = mac_read_imag[entry_mac];
     drain_imag_negated = -drain_imag;
     // Negate the mirrored entry's sum before the floor shift, which is not the negated stored value
     if (phase == PHASE_CROSS) begin
       drain_data = {32'(drain_imag >>> 6), 32'(drain_real >>> 6)};
-    end else if (drain_mirror) begin
+    end else if (entry_mirror) begin
       drain_data = {32'(drain_imag_negated >>> 2), 32'(drain_real >>> 2)};
     end else begin
       drain_data = {32'(drain_imag >>> 2), 32'(drain_real >>> 2)};
@@ -919,10 +954,10 @@ module ls_refine #(
       end
 
       // Write the drained sums
-      if (pass_phase && (pass_state == PASS_DRAIN) && drain_valid) begin
-        ref_request_ce[drain_word[9:8]] <= 1'b1;
+      if (pass_phase && (pass_state == PASS_DRAIN) && entry_valid) begin
+        ref_request_ce[entry_word[9:8]] <= 1'b1;
         ref_request_we <= 1'b1;
-        ref_request_addr <= drain_word[7:0];
+        ref_request_addr <= entry_word[7:0];
         ref_request_wdata <= drain_data;
       end
 

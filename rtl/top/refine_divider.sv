@@ -18,19 +18,21 @@ module refine_divider (
   logic [4:0]  step;
   logic        negative_real;
   logic        negative_imag;
-  logic [61:0] remainder_real;
-  logic [61:0] remainder_imag;
-  logic [53:0] shifted_divisor;
+  logic [61:0] magnitude_real;
+  logic [61:0] magnitude_imag;
+  logic [30:0] divisor_held;
+  logic [38:0] partial_real;
+  logic [38:0] partial_imag;
+  logic [22:0] dividend_real;
+  logic [22:0] dividend_imag;
   logic [23:0] bits_real;
   logic [23:0] bits_imag;
-  logic [62:0] difference_real;
-  logic [62:0] difference_imag;
+  logic [39:0] difference_real;
+  logic [39:0] difference_imag;
+  logic [38:0] remainder_real;
+  logic [38:0] remainder_imag;
 
-  // Trial subtraction of the shifted divisor
-  assign difference_real = {1'b0, remainder_real} - {9'd0, shifted_divisor};
-  assign difference_imag = {1'b0, remainder_imag} - {9'd0, shifted_divisor};
-
-  // Take magnitudes, then find 24 quotient bits from the top
+  // Count 24 steps once started
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -48,24 +50,37 @@ module refine_divider (
     end
   end
 
+  // Take magnitudes
+  assign magnitude_real = numerator_real[61] ? -numerator_real : numerator_real;
+  assign magnitude_imag = numerator_imag[61] ? -numerator_imag : numerator_imag;
+
+  // Trial subtraction of the divisor from the partial remainder
+  assign difference_real = {1'b0, partial_real} - {9'd0, divisor_held};
+  assign difference_imag = {1'b0, partial_imag} - {9'd0, divisor_held};
+  assign remainder_real = difference_real[39] ? partial_real : difference_real[38:0];
+  assign remainder_imag = difference_imag[39] ? partial_imag : difference_imag[38:0];
+
+  // Divide long-hand, one quotient bit a step from bit 23 down. The partial remainder starts as
+  // the magnitude above bit 23, so a first bit of 1 is an overflow, and the quotient saturates
+  // whatever the later steps give. Without an overflow every partial remainder stays below twice
+  // the divisor.
   always_ff @(posedge clk) begin
     if (start) begin
       negative_real <= numerator_real[61];
       negative_imag <= numerator_imag[61];
-      remainder_real <= numerator_real[61] ? -numerator_real : numerator_real;
-      remainder_imag <= numerator_imag[61] ? -numerator_imag : numerator_imag;
-      shifted_divisor <= {divisor[30:0], 23'd0};
+      partial_real <= magnitude_real[61:23];
+      partial_imag <= magnitude_imag[61:23];
+      dividend_real <= magnitude_real[22:0];
+      dividend_imag <= magnitude_imag[22:0];
+      divisor_held <= divisor[30:0];
       skipped <= ($signed(divisor) < DIAGONAL_THRESHOLD);
     end else if (busy) begin
-      shifted_divisor <= shifted_divisor >> 1;
-      bits_real <= {bits_real[22:0], !difference_real[62]};
-      bits_imag <= {bits_imag[22:0], !difference_imag[62]};
-      if (!difference_real[62]) begin
-        remainder_real <= difference_real[61:0];
-      end
-      if (!difference_imag[62]) begin
-        remainder_imag <= difference_imag[61:0];
-      end
+      bits_real <= {bits_real[22:0], !difference_real[39]};
+      bits_imag <= {bits_imag[22:0], !difference_imag[39]};
+      partial_real <= {remainder_real[37:0], dividend_real[22]};
+      partial_imag <= {remainder_imag[37:0], dividend_imag[22]};
+      dividend_real <= dividend_real << 1;
+      dividend_imag <= dividend_imag << 1;
     end
   end
 

@@ -36,17 +36,19 @@ module refine_mac #(
   logic signed [12:0] operand_b_imag;
 
   logic               product_valid;
-  logic [1:0]         product_operation;
+  logic               product_correlate;
+  logic               product_load;
+  logic               product_subtract;
   logic [1:0]         product_slot;
   logic               product_high;
-  logic signed [30:0] product_p;
-  logic signed [30:0] product_q;
-  logic               subtract_p;
-  logic               subtract_q;
+  logic signed [29:0] product [4];
 
   logic signed [39:0] accumulator_real [3];
   logic signed [39:0] accumulator_imag [3];
-  logic signed [61:0] contribution;
+  logic               negative [4];
+  logic [61:0]        row [4];
+  logic [61:0]        base;
+  logic [2:0]         negated;
 
   // Register the operands of the selected mode
   always_ff @(posedge clk) begin
@@ -71,55 +73,63 @@ module refine_mac #(
     end
   end
 
-  // Choose the signs of the two product pairs
-  assign subtract_p = (operand_operation != OP_CORRELATE) && !IMAG;
-  assign subtract_q = (operand_operation == OP_CORRELATE) || !IMAG;
-
-  // Multiply and add each product pair
+  // Register the four products apart, to be summed in the accumulating stage
   always_ff @(posedge clk) begin
     product_valid <= operand_valid;
-    product_operation <= operand_operation;
+    product_correlate <= operand_valid && (operand_operation == OP_CORRELATE);
+    product_load <= operand_valid && (operand_operation == OP_LOAD);
+    product_subtract <= operand_valid && (operand_operation == OP_SUBTRACT);
     product_slot <= operand_slot;
     product_high <= operand_high;
-    if (subtract_p) begin
-      product_p <= operand_a[0] * operand_b_real - operand_a[1] * operand_b_imag;
-    end else begin
-      product_p <= operand_a[0] * operand_b_real + operand_a[1] * operand_b_imag;
-    end
-    if (subtract_q) begin
-      product_q <= operand_a[2] * operand_b_real - operand_a[3] * operand_b_imag;
-    end else begin
-      product_q <= operand_a[2] * operand_b_real + operand_a[3] * operand_b_imag;
-    end
+    product[0] <= operand_a[0] * operand_b_real;
+    product[1] <= operand_a[1] * operand_b_imag;
+    product[2] <= operand_a[2] * operand_b_real;
+    product[3] <= operand_a[3] * operand_b_imag;
   end
 
-  // Scale a solution product by its position in the coefficient
-  always_comb begin
-    contribution = (62'(product_p) <<< 16) + 62'(product_q);
-    if (product_high) begin
-      contribution = contribution <<< 12;
-    end
-  end
-
-  // Accumulate correlations per slot, or the solution numerator
+  // Accumulate correlations per slot
   always_ff @(posedge clk) begin
     if (clear) begin
       for (int s = 0; s < 3; s++) begin
         accumulator_real[s] <= '0;
         accumulator_imag[s] <= '0;
       end
-    end else if (product_valid && (product_operation == OP_CORRELATE)) begin
+    end else if (product_correlate) begin
       for (int s = 0; s < 3; s++) begin
         if (product_slot == 2'(s)) begin
-          accumulator_real[s] <= accumulator_real[s] + 40'(product_p);
-          accumulator_imag[s] <= accumulator_imag[s] + 40'(product_q);
+          accumulator_real[s] <= accumulator_real[s] + 40'(product[0]) + 40'(product[1]);
+          accumulator_imag[s] <= accumulator_imag[s] + 40'(product[2]) - 40'(product[3]);
         end
       end
     end
-    if (product_valid && (product_operation == OP_LOAD)) begin
-      sum <= contribution;
-    end else if (product_valid && (product_operation == OP_SUBTRACT)) begin
-      sum <= sum - contribution;
+  end
+
+  // Shift each solution product to its place in the Gram entry and the coefficient half.
+  // The real part takes away the products of the coefficient's imaginary part. A row to be
+  // subtracted is inverted, and the count of inverted rows is added back.
+  always_comb begin
+    negated = '0;
+    for (int k = 0; k < 4; k++) begin
+      negative[k] = product_subtract ^ (!IMAG && (k % 2 == 1));
+      row[k] = 62'(product[k]);
+      if (k < 2) begin
+        row[k] = row[k] << 16;
+      end
+      if (product_high) begin
+        row[k] = row[k] << 12;
+      end
+      if (negative[k]) begin
+        row[k] = ~row[k];
+        negated = negated + 3'd1;
+      end
+    end
+    base = product_load ? 62'd0 : sum;
+  end
+
+  // Load or reduce the solution numerator
+  always_ff @(posedge clk) begin
+    if (product_load || product_subtract) begin
+      sum <= base + row[0] + row[1] + row[2] + row[3] + 62'(negated);
     end
   end
 
