@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/pimc_top/1_synth.v"
+def = "build/pimc_top/6_final.def"
+gds = "build/pimc_top/6_final.gds"
 
 [[mode]]
 name = "func"
