@@ -81,15 +81,26 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # The channel's timing view clocks every channel register by its clk_core pin,
 # while the transfers below are launched or captured on a divided clock inside
 # the channel, whose gate enable opens once in two or four core cycles.
-set channel_half_inputs [get_pins {u_ch*/coef_* u_ch*/cfg_* u_ch*/acc_rd_req u_ch*/acc_rd_addr*}]
+# The channel reads sign copy A for terms 0 to 3, copy B for terms 4 to 7, and the
+# low 24 bits of each coefficient part, so its other input pins end no path.
+set channel_basis_inputs [get_pins {u_ch*/basis_data* u_ch*/basis_valid}]
+set channel_half_inputs [get_pins {u_ch*/coef_valid u_ch*/coef_addr* u_ch*/cfg_* u_ch*/acc_rd_req u_ch*/acc_rd_addr*}]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend channel_basis_inputs {*}[get_pins "u_ch*/basis_sign_a\\\[$bit\\\]"]
+  lappend channel_basis_inputs {*}[get_pins "u_ch*/basis_sign_b\\\[[expr {$bit + 8}]\\\]"]
+}
+for {set bit 0} {$bit < 24} {incr bit} {
+  lappend channel_half_inputs {*}[get_pins "u_ch*/coef_data\\\[$bit\\\]"]
+  lappend channel_half_inputs {*}[get_pins "u_ch*/coef_data\\\[[expr {$bit + 32}]\\\]"]
+}
 set channel_half_outputs [get_pins {u_ch*/acc_rd_valid u_ch*/acc_rd_data*}]
 set channel_smp_inputs [get_pins {u_ch*/rx_in_tdata* u_ch*/rx_in_tvalid}]
 set channel_smp_outputs [get_pins {u_ch*/rx_tap_* u_ch*/status* u_ch*/rx_in_tready u_ch*/rx_out_*}]
 
 # The basis broadcast holds for a whole clk_smp cycle and is captured on the clk_core
 # edge two core cycles after its launch, where the channel's phase counter steps from 1 to 2.
-set_multicycle_path 2 -setup -end -from [get_clocks clk_smp] -to [get_pins u_ch*/basis_*]
-set_multicycle_path 1 -hold -end -from [get_clocks clk_smp] -to [get_pins u_ch*/basis_*]
+set_multicycle_path 2 -setup -end -from [get_clocks clk_smp] -to $channel_basis_inputs
+set_multicycle_path 1 -hold -end -from [get_clocks clk_smp] -to $channel_basis_inputs
 
 # Coefficient load, configuration and read requests: captured by the channel's clk_half gate enable
 set_multicycle_path 2 -setup -end -from [get_clocks clk_half] -to $channel_half_inputs
