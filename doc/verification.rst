@@ -143,11 +143,8 @@ first core edge after that, all ten divided clocks must fire together.
 Last results
 ------------
 
-These runs read the channel routed at 08:46 UTC on 2026-12-21 and the top
-placed at 08:24 UTC that day, with the scripts of commit ``5ab355e``. The top
-had no clock tree, routing or SPEF yet. Its figures below come from a netlist
-written from its placed database, so they show that the scripts run, and
-they judge nothing about the top's tree or its wires.
+These runs read the channel and the top as routed by 09:18 UTC on 2026-12-21,
+with the scripts and constraints of commit ``9093dea`` (``make own-checks``).
 
 =====================  ========================================================  ========================
 Check                  Figures                                                   Result
@@ -157,23 +154,37 @@ Clock tree, channel    SS: skew 15.1 to -16.7 ps over 215,342 pairs, every      
                        to 352.1 ps, ``clk_half`` 339.8 to 354.0 ps, ``clk_smp``
                        337.4 to 349.4 ps. FF: skew 11.8 to -8.5 ps; insertion
                        at most 203.8, 207.7 and 205.0 ps
-Clock tree, top        channel pairs 15.2 to -16.7 ps at SS; top to channel up   not run on the routed
-                       to 4125 ps and insertion up to 7101 ps, from the placed   top
-                       top's unbuilt tree
-Flat timing            placed top: worst setup -5994.5 ps and hold -6637.3 ps    not run on the final
-                       in functional mode at SS, hold -9694.5 ps in shift mode   netlists
-                       at SS
-Outline                channel utilization 61.84% at the floorplan and 67.77%    pass, the top on its
-                       routed, outline 1.397; die 1.938 (placed top), plain      placed DEF
-                       channels 10.368 um
-SLVT share             channel 11.48%, top 15.11% (placed), whole block 11.87%   pass, the top on its
-                                                                                 placed DEF
-Reset simulation       13 control outputs known on the RTL, on the top's RTL     pass; both final
-                       with the channel's netlist, and on the placed top's       netlists not run
-                       netlist with the channel's
-Divider simulation     five divider pairs in phase after reset and after scan    pass; both final
-                       exit, on the same three views                             netlists not run
+Clock tree, top        SS: channel pairs 15.1 to -16.7 ps, top to channel 51.9   pass
+                       to -19.4 ps over 8,676 pairs; insertion through the
+                       hierarchy at most 585.7 ps (``clk_core``) and 587.4 ps
+                       (divided), channel registers at most 349.7 ps from their
+                       pin, AXI4-Lite port registers 434.5 to 440.7 ps. FF: top
+                       to channel 43.4 to -30.3 ps
+Flat timing            SS functional: ``scan_in`` into the channels' first       25 misses, listed in
+                       chain flops -1040.5 ps setup, RX input into the           ``signoff/pending``
+                       channels' ``rx_tap_data`` -51.1 ps setup, ``scan_in[5]``
+                       into the top's first chain flop -434.4 ps hold; every
+                       other interface meets. FF functional: ``scan_in`` -217.6
+                       ps setup, ``scan_in[5]`` -264.0 ps hold. Shift:
+                       ``scan_in[5]`` hold -432.9 ps (SS) and -263.0 ps (FF)
+Outline                channel utilization 61.84% at the floorplan and 67.77%    pass
+                       routed, outline 1.397; die 1.938, plain channels 10.368
+                       um
+SLVT share             channel 11.48%, top 17.18%, whole block 12.24%            pass
+Reset simulation       13 control outputs known on the RTL, on the top's RTL     pass
+                       with the channel's netlist, and on both final netlists
+Divider simulation     five divider pairs in phase after reset and after scan    pass
+                       exit, on the same three views
 =====================  ========================================================  ========================
+
+The flat misses have three causes. Each channel pads ``scan_in`` with about
+1.1 ns of delay cells for shift-mode hold, which does not fit the 250 ps
+functional budget of ``scan_in`` within a core cycle. Each channel pads its
+RX inputs with about 1.2 ns of delay cells for the hold of the whole
+hierarchy, and the top's ``clk_smp`` reaches its gate 171 ps after the port,
+which moves the RX launch later than the channel's budget at its pin
+assumes. The top's first chain flop behind ``scan_in[5]`` has about 80 ps of
+delay cells against a clock that reaches it about 600 ps after the port.
 
 Each check was also seen to fail once on a bad input in a scratch copy. The
 skew limit set to 10 ps and the ``clk_core`` insertion limit to 300 ps gave
