@@ -304,7 +304,7 @@ OWN_SIM = env SIM_RUN='$(SCAN_SIM_RUN)' python3 scripts/run_sim.py --models $(wi
 
 reset-sim divider-sim: %-sim:
 	@mkdir -p $(CHECKS)/sim
-	status=0; bench="--bench scripts/$(SIM_BENCH_$*)_tb.sv --top $(SIM_BENCH_$*)_tb"; \
+	@status=0; bench="--bench scripts/$(SIM_BENCH_$*)_tb.sv --top $(SIM_BENCH_$*)_tb"; \
 	$(OWN_SIM) $$bench --view rtl --work $(CHECKS)/sim/$*_rtl --sources $(RTL_pimc_top) || status=1; \
 	$(OWN_SIM) $$bench --view "channel netlist" --work $(CHECKS)/sim/$*_channel_netlist \
 	  --sources $(COMMON_RTL) $(TOP_RTL) $(CHANNEL)/6_final.v --define CHANNEL_NETLIST || status=1; \
