@@ -314,3 +314,8 @@ reset-sim divider-sim: %-sim:
 	else \
 	  echo "FAIL netlists view not run: no $(TOP)/6_final.v yet"; status=1; \
 	fi; exit $$status
+
+# Layout picture of the routed top for the README
+.PHONY: picture
+picture: $(TOP)/6_final.gds
+	env PICTURE_GDS=$< PICTURE_PNG=doc/images/pimc_top.png PICTURE_WIDTH=900 klayout -zz -r scripts/layout_picture.py

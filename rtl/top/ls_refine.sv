@@ -946,11 +946,19 @@ module ls_refine #(
       // Read TX for the streams and RX for the cross-correlations
       if (issue && !issue_zero) begin
         cap_rd_en[{1'b0, issue_sample[0]}] <= 1'b1;
-        cap_rd_addr[8*issue_sample[0] +: 8] <= issue_sample[8:1];
+        if (issue_sample[0]) begin
+          cap_rd_addr[15:8] <= issue_sample[8:1];
+        end else begin
+          cap_rd_addr[7:0] <= issue_sample[8:1];
+        end
       end
       if (stream_tag[6].valid && (phase == PHASE_CROSS)) begin
         cap_rd_en[2 + rx_step[0]] <= 1'b1;
-        cap_rd_addr[16 + 8*rx_step[0] +: 8] <= rx_step[8:1];
+        if (rx_step[0]) begin
+          cap_rd_addr[31:24] <= rx_step[8:1];
+        end else begin
+          cap_rd_addr[23:16] <= rx_step[8:1];
+        end
       end
 
       // Write the drained sums
