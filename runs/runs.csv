@@ -2,3 +2,5 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_um2,co
 channel_first_layout,pimc_channel,6_final,16.9,0.0,10.2,0,0,14747,b5130ef without the port buffer step
 channel_port_buffers,pimc_channel,6_final,22.0,0.0,13.1,0,0,14810,b5130ef
 channel_eco_hold_margin,pimc_channel,5_3_eco,4.8,0.0,23.8,0,0,15082,b5130ef with a hold margin of 25 ps
+channel_scan_chains_first,pimc_channel,6_final,0.5,0.0,-341.0,0,0,,c4d7412 with the functional scan_in budget kept in the flow
+channel_scan_chains,pimc_channel,6_final,1.1,0.0,-34.5,0,0,15141,d628d69
