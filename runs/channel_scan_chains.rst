@@ -114,7 +114,8 @@ copy of the netlist, the same run failed::
 ``make scan-sim-top`` ran on the placed top, which was stitched by the same
 step (600 flops in each of its 8 chains), with the routed channel's netlist
 in all four channels: all 40 chains passed, chains 8 to 39 at the channel's
-lengths, in 25 s.
+lengths, in 25 s. It passed again on the routed top once that was written,
+in 23 s.
 
 Equivalence
 -----------
