@@ -63,6 +63,14 @@ These do not lie among the functional clocks:
 * ``rst_n`` has a bound of one period (5 ns in shift mode) on its delay to the
   reset synchronizers and no hold check, because it is asynchronous.
 * The mode files hold ``scan_mode`` and ``scan_en`` by case analysis.
+* In functional mode the setup check from ``scan_in`` is cut at both levels
+  (``set_false_path -setup``), and its hold check stays. ``scan_in`` reaches
+  only the chains' SI pins, which functional mode never selects because
+  ``scan_en`` is 0. The equivalence check of each level proves it: with
+  ``scan_en`` held at 0 and ``scan_in`` left free, the netlist equals the
+  RTL, which has no scan path. The setup check cannot be kept, because the
+  hold padding that shift mode needs on these inputs is longer than a core
+  cycle at the slow corner.
 * The flow's top file makes ``scan_clk`` and the functional clocks physically
   exclusive, because the clock mux passes only one of them.
 
