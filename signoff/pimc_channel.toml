@@ -18,6 +18,19 @@ sdc = ["constraints/pimc_channel.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# The top's SRAMs, for the bench that tests the channel where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
 # RX stream: the top's budgets moved to the channel pin by the trunk's 240 ps
 [[timing.port]]
 name = "rx_in_*"
@@ -100,3 +113,10 @@ against = "pin"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, so the RTL has no scan path and its scan_out is tied low"

@@ -46,3 +46,10 @@ input_ns = [0.0, 0.250]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.250]
+
+# Scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, so the RTL has no scan path and its scan_out is tied low"
