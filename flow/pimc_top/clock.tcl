@@ -31,17 +31,19 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
   }
 }
 
-# Place the root mux under the clk_core port on the top row, and the gates
-# with the phase counter's registers, which drive their enables, in the rows
-# just below
+# Place the root mux under the clk_core port on the top row, and the gates,
+# those of the forwarded clocks among them, with the phase counter's
+# registers, which drive their enables, in the rows just below
 set core_box [$block getCoreArea]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set root_x [microns [expr {([$clock_port_box xMin] + [$clock_port_box xMax]) / 2}]]
 set root_y [expr {[microns [$core_box yMax]] - $row_height}]
 place_inst -name [$root_mux getName] \
   -location [list [expr {$root_x - [microns [[$root_mux getMaster] getWidth]] / 2}] $root_y]
-set generator {}
-foreach pin [concat $gate_pins $register_pins] {
+set generator [lmap inst [$block getInsts] {
+  expr {[string match u_clock_gen.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+foreach pin $register_pins {
   set inst [$block findInst [get_name [get_property $pin instance]]]
   if {[string match u_clock_gen.* [$inst getName]]} {
     lappend generator $inst
@@ -135,7 +137,8 @@ foreach pin [get_fanin -to [get_ports -filter "direction == output" s_axil_*] -s
 
 # Split each gate's output, beside the gate, into a feed for the AXI4-Lite
 # port registers on clk_half and one for its other registers. A forwarded
-# clock's buffer stays on the gate itself.
+# clock's own gate, or its buffer, stays on the gate itself, so that the
+# forwarded clock leaves near the edge from which the port budgets count.
 set gate_nets {}
 foreach gate [list $half_gate $smp_gate] name {half smp} {
   set gate_net [[$gate findITerm GCLK] getNet]
@@ -143,7 +146,8 @@ foreach gate [list $half_gate $smp_gate] name {half smp} {
   set port_loads {}
   set register_loads {}
   foreach pin [get_pins -of_objects [get_nets [$gate_net getName]] -filter "direction == input"] {
-    if {[drives_port [$block findInst [get_name [get_property $pin instance]]]]} {
+    set inst [$block findInst [get_name [get_property $pin instance]]]
+    if {[drives_port $inst] || [string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
     if {$pin in $port_pins} {
@@ -167,7 +171,8 @@ foreach name [array names feed] {
 
 # Find the registers that drive the gates' enables, the phase counter among them
 set enable_pins {}
-foreach pin [get_fanin -to [list [$half_gate getName]/ENA [$smp_gate getName]/ENA] -startpoints_only] {
+foreach pin [get_fanin -to [lmap inst $generator {expr {[string match ICG* [[$inst getMaster] getName]] ? "[$inst getName]/ENA" : [continue]}}] \
+    -startpoints_only] {
   if {[string match */CLK [get_full_name $pin]]} {
     lappend enable_pins $pin
   }
