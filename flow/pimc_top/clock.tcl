@@ -31,9 +31,9 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]] -filter "direct
   }
 }
 
-# Place the root mux under the clk_core port on the top row, and the gates,
-# those of the forwarded clocks among them, with the phase counter's
-# registers, which drive their enables, in the rows just below
+# Place the root mux under the clk_core port on the top row, and the clock
+# generator's gates and registers in the rows just below: the main gates,
+# the forwarded clocks' gates and the phase counter that drives their enables
 set core_box [$block getCoreArea]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set root_x [microns [expr {([$clock_port_box xMin] + [$clock_port_box xMax]) / 2}]]
@@ -67,7 +67,7 @@ set trunk_head [insert_buffer -load_pins $channel_pins -buffer_cell $trunk_buffe
 set register_feed [insert_buffer -load_pins $register_pins -buffer_cell $feed_buffer \
   -location [list [expr {$root_x + 2.0}] $feed_y] -buffer_name clock_register_feed -net_name clock_register_feed]
 
-# Hold the root, the feeds, the gates and the counter where they were placed
+# Hold the root, the feeds and the clock generator where they were placed
 detailed_placement
 foreach name [concat [list [$root_mux getName] [get_name $gate_feed] [get_name $trunk_head] [get_name $register_feed]] \
     [lmap inst $generator {$inst getName}]] {
