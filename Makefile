@@ -319,3 +319,14 @@ reset-sim divider-sim: %-sim:
 .PHONY: picture
 picture: $(TOP)/6_final.gds
 	env PICTURE_GDS=$< PICTURE_PNG=doc/images/pimc_top.png PICTURE_WIDTH=900 klayout -zz -r scripts/layout_picture.py
+
+# Whole sign-off: both levels rebuilt to GDS, the channel judged first, then
+# the top, then the project's own checks. A failure stops nothing that follows,
+# so that every report is written, and the target fails at the end.
+.PHONY: signoff
+signoff: all views-channel
+	@status=0; \
+	signoff run signoff/pimc_channel.toml || status=1; \
+	signoff run signoff/pimc_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks scan-sim-channel scan-sim-top || status=1; \
+	exit $$status
