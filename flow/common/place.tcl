@@ -63,6 +63,9 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# Join the supply pins of the scan flops and the new buffers
+global_connect
+
 # Report timing at the slow corner with ideal clocks
 estimate_parasitics -placement
 set stage_db $results/3_place.odb
