@@ -60,6 +60,12 @@ say [format "%-18s %-6s %10s %8s  %s" interface check slack failing "worst path"
 foreach {interface patterns} $interfaces {
   set pins [get_pins [concat {*}[lmap channel $channels {lmap pattern $patterns {string cat $channel/$pattern}}]]]
   foreach {check delay} {setup max hold min} {
+    # Skip functional setup on the scan pins: scan_en and scan_mode are 0
+    # there, and the constraints cut setup from scan_in on purpose.
+    if {$mode eq "func" && $interface eq "scan" && $check eq "setup"} {
+      say [format "%-18s %-6s %10s" $interface $check "not timed in functional mode"]
+      continue
+    }
     set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
     if {![llength $ends]} {
       say [format "%-18s %-6s %10s" $interface $check "no path"]
