@@ -226,7 +226,7 @@ ci-model:
 
 ci-function:
 	@mkdir -p $(CI)
-	signoff run -j $(CI_JOBS) signoff/pimc_top.toml --only lock,design,bench,mutants \
+	signoff run -j $(CI_JOBS) signoff/pimc_top.toml --only lock,design,bench,mutants,coverage \
 	  --out $(CI)/signoff_top_function 2>&1 | tee $(CI)/signoff_top_function.log
 	$(call signoff_verdict,$(CI)/signoff_top_function.log,PARTIAL|OPEN)
 
