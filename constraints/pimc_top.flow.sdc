@@ -1,13 +1,20 @@
 # pimc_top, layout flow
 source constraints/pimc_top.func.sdc
 
-# Free the scan controls so that shift paths get hold repair. scan_mode is
-# static in either mode, so it takes no share of the cycle.
+# Free the scan controls so that shift paths get hold repair. Count them from
+# the registers' mean clock arrival, as the channel's flow does, so that the
+# 4,800 scan enables at about 590 ps of insertion do not ask for 580 ps of hold
+# padding each.
 unset_case_analysis [get_ports {scan_mode scan_en}]
-set_input_delay -clock clk_core -max 250 [get_ports scan_en]
-set_input_delay -clock clk_core -min 0 [get_ports scan_en]
-set_input_delay -clock clk_core -max 0 [get_ports scan_mode]
-set_input_delay -clock clk_core -min 0 [get_ports scan_mode]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 250 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+
+# scan_en and scan_mode are static within each mode, and the scan outputs are
+# gated by scan_mode, so their functional setup is a test path that functional
+# mode never uses. Sign-off's mode constraints hold them by case analysis.
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
+set_false_path -setup -to [get_ports scan_out*]
 
 # scan_clk reaches the registers through the clock mux, which passes
 # either it or clk_core, never both at once.
