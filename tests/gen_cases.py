@@ -423,12 +423,11 @@ def case_refine():
     case.write()
 
 
-def case_load_track():
+def case_load_track(name, command_slot):
     """A coefficient load while tracking: the load wins."""
-    case = Case("load_track")
+    case = Case(name)
     windows = 14
     length = 64 * windows
-    command_slot = 64 * 9 + 16
     candidates = 64
     mu = 1
     tx = pm.random_tx(length, seed=601, rms=16000.0)
@@ -707,7 +706,9 @@ BUILDERS = {
     "convergence": lambda args: case_convergence(args.windows),
     "lags": lambda args: case_lags(),
     "refine": lambda args: case_refine(),
-    "load_track": lambda args: case_load_track(),
+    "load_track": lambda args: case_load_track("load_track", 64 * 9 + 16),
+    # Loads every channel while the update of window 8 is pending, before it is in force
+    "load_pending": lambda args: case_load_track("load_pending", 64 * 9 - 8),
     "gaps": lambda args: case_gaps(),
     "saturation": lambda args: case_saturation(),
     "resets": lambda args: case_resets(),
