@@ -534,6 +534,16 @@ module pimc_tb;
       end
     end
 
+    // Check that an invalid corrected sample is 0, before slot 0 too
+    if (rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        if (!q_rx_out_tvalid[c] && lane32(q_rx_out_tdata, c) != '0) begin
+          fail($sformatf("channel %0d: rx_out_tdata %08h with rx_out_tvalid low at the clk_smp_out edge ending cycle %0d",
+                         c, lane32(q_rx_out_tdata, c), cycle), 1'b1);
+        end
+      end
+    end
+
     // Corrected samples six cycles after their RX sample
     if (cycle < 6) begin
       return;
@@ -1494,6 +1504,17 @@ module pimc_tb;
 
   // A coefficient load while tracking
   task automatic run_load_track();
+    load_during_tracking("load_track");
+
+    // Restart from rst_n and load again while an update is pending
+    assert_rst_n();
+    repeat (40) @(posedge clk_core);
+    release_rst_n();
+    note("rst_n released for the load while an update is pending");
+    load_during_tracking("load_pending");
+  endtask
+
+  task automatic load_during_tracking(string name);
     int windows;
     int command_slot;
     int candidates;
@@ -1504,7 +1525,7 @@ module pimc_tb;
     int best_k;
     int switch_slot;
     logic [63:0] value;
-    load_case("load_track");
+    load_case(name);
     windows = int'(prm(5));
     command_slot = int'(prm(6));
     candidates = int'(prm(7));
@@ -2185,7 +2206,7 @@ module pimc_tb;
       "convergence": watchdog_ns = 30000.0;
       "lags": watchdog_ns = 20000.0;
       "refine": watchdog_ns = 2000000.0;
-      "load_track": watchdog_ns = 30000.0;
+      "load_track": watchdog_ns = 40000.0;
       "gaps": watchdog_ns = 30000.0;
       "saturation": watchdog_ns = 200000.0;
       "resets": watchdog_ns = 60000.0;
