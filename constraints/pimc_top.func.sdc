@@ -92,13 +92,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # low 24 bits of each coefficient part, so its other input pins end no path.
 set channel_basis_inputs [get_pins {u_ch*/basis_data* u_ch*/basis_valid}]
 set channel_half_inputs [get_pins {u_ch*/coef_valid u_ch*/coef_addr* u_ch*/cfg_* u_ch*/acc_rd_req u_ch*/acc_rd_addr*}]
-for {set bit 0} {$bit < 8} {incr bit} {
-  lappend channel_basis_inputs {*}[get_pins "u_ch*/basis_sign_a\\\[$bit\\\]"]
-  lappend channel_basis_inputs {*}[get_pins "u_ch*/basis_sign_b\\\[[expr {$bit + 8}]\\\]"]
-}
-for {set bit 0} {$bit < 24} {incr bit} {
-  lappend channel_half_inputs {*}[get_pins "u_ch*/coef_data\\\[$bit\\\]"]
-  lappend channel_half_inputs {*}[get_pins "u_ch*/coef_data\\\[[expr {$bit + 32}]\\\]"]
+foreach pin [get_pins {u_ch*/basis_sign_a* u_ch*/basis_sign_b* u_ch*/coef_data*}] {
+  regexp {/([a-z_]+)\[([0-9]+)\]$} [get_full_name $pin] -> bus bit
+  if {($bus eq "basis_sign_a" && $bit < 8) || ($bus eq "basis_sign_b" && $bit >= 8)} {
+    lappend channel_basis_inputs $pin
+  } elseif {$bus eq "coef_data" && ($bit % 32) < 24} {
+    lappend channel_half_inputs $pin
+  }
 }
 set channel_half_outputs [get_pins {u_ch*/acc_rd_valid u_ch*/acc_rd_data*}]
 set channel_smp_inputs [get_pins {u_ch*/rx_in_tdata* u_ch*/rx_in_tvalid}]
