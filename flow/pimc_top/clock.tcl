@@ -180,14 +180,14 @@ foreach pin [get_fanin -to [lmap inst $generator {expr {[string match ICG* [[$in
 
 # Build the top's own trees with the tree builder below the feeds. The root,
 # the trunk, the gates and their outputs stay as placed. The registers that
-# drive the gates' enables are asked for 60 ps before the rest of clk_core,
+# drive the gates' enables are asked for 20 ps before the rest of clk_core,
 # because an enable needs about 85 ps of setup, and the builder takes that as
 # skew on purpose. Some of them also drive the channels, which keeps the
-# offset well inside the 120 ps allowed between the levels.
+# offset small against the 120 ps allowed between the levels.
 set gate_feed_net [[[$block findInst [get_name $gate_feed]] findITerm Y] getNet]
 set_cts_config -skip_nets [concat [list [$root_net getName] [$gate_feed_net getName]] $gate_nets \
   [lmap net $trunk_nets {$net getName}]]
-set_clock_latency -60 $enable_pins
+set_clock_latency -20 $enable_pins
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 20 -latency_as_skew
 
 # Give the mean functional arrival at SS of some of the pins, midway between early and late
@@ -238,9 +238,10 @@ proc clock_registers {clock} {
 
 # Delay the gates and the AXI4-Lite port registers to their own targets, and
 # match the top's other registers on every clock to the channels' registers,
-# which the trunk reaches and which add the channel's own insertion
+# which the trunk reaches and which add the channel's own insertion, less the
+# lead that the level's setup gives
 set_propagated_clock [all_clocks]
-set target [expr {[mean_arrival [get_pins u_ch*/clk_core] clk_core] + $channel_insertion}]
+set target [expr {[mean_arrival [get_pins u_ch*/clk_core] clk_core] + $channel_insertion - $register_lead}]
 set delay_cells {}
 match_insertion [get_name $gate_feed] $gate_pins clk_core $gate_insertion
 match_insertion $feed(port) $port_pins clk_half $port_insertion

@@ -36,9 +36,13 @@ set scan_exclude {u_clock_gen.*}
 set channel_insertion 331.0
 set gate_insertion 120.0
 
-# The AXI4-Lite port registers' arrival at SS, early enough that their
-# outputs leave within the port budget
-set port_insertion 470.0
+# The AXI4-Lite port registers' arrival at SS on the placement estimate,
+# early enough that their outputs leave within the port budget, and late
+# enough to stay within 5% of the clk_half period of their clock's mean
+# arrival. The top's other registers lead the channels' by 55 ps, which
+# keeps that mean low and the skew between the levels small.
+set port_insertion 485.0
+set register_lead 55.0
 
 # Signal routing layers
 set signal_layers M2-M7
