@@ -215,8 +215,11 @@ ci:
 	  if [ $$step = flow ] && [ $$verdict = FAILED ]; then break; fi; \
 	done; \
 	echo "CI: step times"; cat $(CI)/times.txt; \
-	if [ -n "$$failed" ]; then echo "CI: FAILED in $$((SECONDS - start)) s, at:$$failed"; exit 1; fi; \
-	echo "CI: all $(words $(CI_STEPS)) steps passed in $$((SECONDS - start)) s"
+	failures=$$(echo $$failed | wc -w); \
+	summary="ci: $$(( $(words $(CI_STEPS)) - failures )) passed, $$failures failed"; \
+	if [ -n "$$failed" ]; then echo "CI: FAILED in $$((SECONDS - start)) s, at:$$failed"; echo "$$summary"; exit 1; fi; \
+	echo "CI: all $(words $(CI_STEPS)) steps passed in $$((SECONDS - start)) s"; \
+	echo "$$summary"
 
 # Check a sign-off run's last line against the verdicts that pass
 signoff_verdict = tail -n 1 $(1) | grep -E -q '^SIGNOFF ($(2)) ' || { echo "CI: $(1) does not end SIGNOFF $(2)"; exit 1; }
