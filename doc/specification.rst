@@ -148,7 +148,9 @@ Each product component is a sum of two residual components with signs, so it
 fits 18 bits (``r = -32768 - j32768`` against ``csgn = -1 - j`` gives
 ``+65536``), and a window sum fits 24 bits.
 
-Sum ``(t, j)`` has the word index ``v = t L + j`` (0 to ``8L - 1``). After a
+Sum ``(t, j)`` has the word index ``v = t L + j`` (0 to ``8L - 1``). Each
+accumulator macro writes on the rising edge of ``clk_half``, and no word is
+read in the ``clk_half`` cycle in which it is written. After a
 counted window, every partial sum is added to the long-term sum of its word in
 the accumulator macros. Word ``v`` is in macro ``v mod 3`` at address ``v div
 3``. Each long-term sum saturates its I and Q parts separately at 32 bits.
@@ -326,7 +328,11 @@ before any clock edge, and no response of a transfer that was in flight
 appears after the reset.
 After ``rst_n``, ``tx_in_tready`` and all four ``rx_in_tready`` rise
 together, in the first ``clk_smp`` cycle in which the top and every channel
-are out of reset. That cycle is slot 0. The top holds its own ``clk_smp``
+are out of reset. That cycle is slot 0. It begins at the tenth rising edge of
+``clk_smp_out`` after ``rst_n`` rises, which is the 42nd ``clk_core`` edge.
+While ``rst_n`` is low, ``rx_out_tdata`` is undefined. From the first
+``clk_smp_out`` edge after ``rst_n`` rises it is 0 whenever
+``rx_out_tvalid`` is low. The top holds its own ``clk_smp``
 domain in reset until then, because its sequence and the channels' are both
 fixed.
 The capture buffer and the refinement memory are not cleared by any reset.
