@@ -5,4 +5,5 @@ channel_eco_hold_margin,pimc_channel,5_3_eco,4.8,0.0,23.8,0,0,15082,b5130ef with
 channel_scan_chains_first,pimc_channel,6_final,0.5,0.0,-341.0,0,0,,c4d7412 with the functional scan_in budget kept in the flow
 channel_scan_chains,pimc_channel,6_final,1.1,0.0,-34.5,0,0,15141,d628d69
 top_flow_sdc_scan_controls,pimc_top,5_1_grt,-311.6,-857400.5,1.1,0,,,5ab355e with the working copy's flow constraints
-top_first_layout,pimc_top,6_final,5.4,0.0,11.2,0,0,107163,bb7b825 with the trial flow constraints
+top_port_skew,pimc_top,6_final,5.4,0.0,11.2,0,0,107163,bb7b825 with the trial flow constraints
+top_first_layout,pimc_top,6_final,8.1,0.0,12.5,0,0,107261,8514e10

@@ -1,20 +1,14 @@
 Top, first pass from placement to GDS
 =====================================
 
-The placed top (33,175 cells from synthesis, 4,838 registers, four channel
-instances and eight SRAMs) was taken through the clock tree, routing on M2 to
-M7, the timing ECO, fill and the GDS merge with the channel's own GDS. The
-channel views were those of the routed channel with its scan chains. The
-stage scripts are those of commit bb7b825. The flow's constraints were the
-working copy of ``constraints/pimc_top.flow.sdc`` with three changes, which
-the first attempt below showed to be needed:
-
-.. code-block:: tcl
-
-   set outside [at_mean_arrival clk_core]
-   set_input_delay {*}$outside -max 250 [get_ports scan_en]     ;# and -min 0, and scan_mode
-   set_false_path -setup -from [get_ports {scan_en scan_mode}]
-   set_false_path -setup -to [get_ports scan_out*]
+The top was built with ``make gds-top`` at commit 8514e10, from synthesis
+(34,743 cells, 4,949 registers) through placement, the clock tree, routing on
+M2 to M7, the timing ECO, fill and the GDS merge with the channel's own GDS,
+in 4 min 35 s on six threads. The channel views were those of the routed
+channel with its scan chains. The flow's constraints count ``scan_en`` and
+``scan_mode`` from the registers' mean arrival and leave their functional
+setup, and that of the scan outputs, unchecked, which the first attempt below
+showed to be needed.
 
 Clock structure
 ---------------
@@ -30,11 +24,13 @@ them count from near that edge. The third feeds the top's ``clk_core``
 registers. Each gate's output splits into a feed for the AXI4-Lite port
 registers (``clk_half`` only) and one for the other registers. The tree
 builder builds every tree below the feeds, and a chain of BUFx4 buffers at
-the head of each feed brings its registers to their target. That target is
-the channel pins' mean arrival plus the channel's own insertion of 331 ps,
-or 470 ps for the AXI4-Lite port registers on the placement estimate. The
-registers that drive the gates' enables are built 60 ps early, because an
-enable needs about 85 ps of setup.
+the head of each feed brings its registers to their target: 485 ps for the
+AXI4-Lite port registers, and for the others the channel pins' arrival plus
+the channel's own insertion of 331 ps, less a lead of 55 ps. The lead keeps
+the mean of ``clk_half`` low enough that the early port registers stay
+within 5% of its period, as sign-off's port skew check asks. The registers
+that drive the gates' enables are built 20 ps early, because an enable needs
+about 85 ps of setup.
 
 Mean arrival midway between early and late, functional mode, on the
 extracted wires of the final layout:
@@ -42,22 +38,17 @@ extracted wires of the final layout:
 =========================================  =========  =========  ==================
 Group                                      SS (ps)    FF (ps)    Range at SS (ps)
 =========================================  =========  =========  ==================
-channel ``clk_core`` pins (4)              234.9      145.0      231.5 to 238.9
-channel registers (pins plus own tree)     566        339
-top registers facing the channels (485)    560.8      316.9      519.7 to 576.7
-AXI4-Lite port registers (104)             438.9      247.6      429.3 to 442.7
-all top ``clk_smp`` registers (355)        570.9      320.1      566.4 to 576.7
-SRAM clock pins (8)                        569.9      324.0      559.0 to 579.6
-main clock gates' clock pins (2)           130.9      72.0
-forwarded clocks at their ports (2)        273        143        269 to 278
+channel ``clk_core`` pins (4)              235.3      146.0      233.5 to 238.3
+top registers facing the channels (485)    515.7      292.2      474.1 to 533.1
+AXI4-Lite port registers (104)             465.9      261.8      458.2 to 478.5
+all top ``clk_half`` registers (2,883)     504.5      285.0      458.2 to 527.4
+all top ``clk_smp`` registers (355)        523.8      298.6      515.9 to 541.3
+SRAM clock pins (8)                        516.8      292.4      505.9 to 527.4
+main clock gates' clock pins (2)           130.7      71.9
+forwarded clocks at their ports (2)        290        151        288 to 293
 =========================================  =========  =========  ==================
 
-The 485 registers facing the channels lie within 47 ps of the channels'
-registers. The earliest of them are the release flag and the core reset
-synchronizer, which also drive the gates' enables. The AXI4-Lite port
-registers are 31 ps inside the planned 470 ps, and insertion through the
-hierarchy stays below 650 ps. The tree has 517 clock buffers, 29 of them in
-the delay chains.
+The tree has 430 clock buffers, 19 of them in the delay chains.
 
 Results
 -------
@@ -68,30 +59,34 @@ the tree, global-route estimates, and extracted wires from detailed routing on.
 ============  ==============  =============  ========  ==========  ===========  ======
 Stage         Setup WNS (ps)  Hold WNS (ps)  Overflow  Router DRC  Area (um2)   Time
 ============  ==============  =============  ========  ==========  ===========  ======
-3_place       -368.6          0.0                                  106,272      24 s
-4_cts         8.8             10.8                                 106,403      55 s
-5_1_grt       11.3            11.2           0                     107,163
-5_2_route     5.4             11.2                     0           107,163      46 s
-5_3_eco       5.4             11.2                     0           107,163      12 s
-6_final       5.4             11.2                     0           107,163      18 s
+1_synth                                                                         11 s
+3_place                                                            106,358      38 s
+4_cts         13.9            10.0                                 106,518      85 s
+5_1_grt       22.4            11.0           0                     107,251
+5_2_route     8.1             10.6                     0           107,251      51 s
+5_3_eco       8.1             12.5                     0           107,261      22 s
+6_final       8.1             12.5                     0           107,261      21 s
 ============  ==============  =============  ========  ==========  ===========  ======
 
-The area is the design area with the channels and SRAMs (100,095 um2). The
-top's own 53,126 cells take 6,662 um2, of which 1,449 um2 are the 18,818
-buffers of repair. The placement figure is an artefact of ideal clocks, under
-which the channel's clock pin is taken 318 ps early and the RX inputs into
-the channels look late. Global routing left 160 gcell edges over their
-adjusted capacity, all with free tracks, so there is no overflow. Detailed
-routing took seven iterations to 0 violations, and the ECO found no end to
-repair. The GDS merge took 58 s.
+The placement time includes the floorplan, and the GDS merge took 47 s. The
+area is the design area with the channels and SRAMs (100,095 um2). The top's
+own 53,432 cells take 6,760 um2, of which 1,381 um2 are the 17,889 buffers of
+repair. Placement slack is not shown: under ideal clocks the channel's clock
+pin is taken 318 ps early, so the RX inputs into the channels look late by
+about 370 ps. Global routing left 1,343 gcell edges over their adjusted
+capacity, all with free tracks, so there is no overflow. Detailed routing
+took seven iterations to 0 violations. The ECO padded one hold end and its
+neighbours with 162 cells and routed 326 nets again.
 
 All 268 RX port buffers stand beside their pins in the south strip. No RX
 hold cells were needed at the top, because the channel pads its RX inputs
 for the shift budget at its own pins. The tightest port paths at SS are the
-RX inputs (5.4 ps) and the AXI4-Lite inputs (11.4 ps).
+RX inputs (8.1 ps) and the AXI4-Lite inputs (22.5 ps), whose hold padding for
+FF costs about three times as much delay at SS. The AXI4-Lite outputs keep
+82.1 ps.
 
-First attempt
--------------
+First attempts
+--------------
 
 With the flow's constraints as they stood, the tree stage met hold only at
 the cost of setup, and routing stopped at global route::
@@ -102,11 +97,32 @@ Every failing end came from ``scan_en`` or ``scan_mode``. Both are timed
 from the ``clk_core`` port with a minimum of 0 ps, so each of the 4,800 scan
 enable pins, at about 590 ps of insertion, asked for some 580 ps of hold
 padding, which repair placed at the ends and in shared logic. The channel's
-flow constraints already count these inputs from the mean arrival of its
-registers. At the top, the same count still left the enable 75 ps short of
-setup on a core cycle with 250 ps outside, and the scan outputs, gated by
-``scan_mode``, 140 ps short, although both paths are test paths that
-functional mode never uses and shift mode times on ``scan_clk``.
+flow constraints already count ``scan_en`` from the mean arrival of its
+registers. At the top, that count still left the enable 75 ps short of setup
+on a core cycle with 250 ps outside, and the scan outputs, gated by
+``scan_mode``, 140 ps short, although both are test paths that functional
+mode never uses and shift mode times on ``scan_clk``. The flow's
+constraints now count both controls from the mean arrival and leave these
+setup checks out.
+
+Counted so, ``scan_mode``'s reference pin lies behind the clock mux that it
+selects, and the timer cuts the loop at the mux (STA-7710), so the flow times
+no path on ``scan_clk``. The generated clocks on the gate outputs would stop
+``scan_clk`` there in any case. The flow therefore never sees the shift
+budgets of the ports into ``clk_half`` and ``clk_smp`` registers, and hold
+repair does not pad them.
+
+A first layout with the AXI4-Lite port registers at 439 ps and the other
+registers matched to the channels' (566 ps) routed with 5.4 ps of setup and
+11.2 ps of hold, and sign-off failed its clock check::
+
+  fail port_skew/func/SS/clk_half: 0.11863 ns (at most 0.07092), u_axil_port.read_address[15]$_DFFE_PP_/CLK at 0.4318, mean 0.5504; 106 of 107 port registers over
+
+Moving the port registers later costs the AXI4-Lite inputs setup, because
+their hold padding for FF grows with the capture time and is three times as
+slow at SS. Asked for at 530 ps on the placement estimate, they missed by
+0.3 ps. The 55 ps lead of the other registers lowers the mean instead, within
+the 120 ps allowed between the levels.
 
 Sign-off
 --------
@@ -121,5 +137,5 @@ routed DEF and the merged GDS:
 What is open
 ------------
 
-The three constraint changes above belong in the top's flow constraints.
-Until they are made there, ``make top`` stops at global route.
+The ``scan_en`` and ``scan_out`` changes above belong in the top's flow
+constraints; until they are made there, ``make top`` stops at global route.
