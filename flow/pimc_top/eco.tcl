@@ -6,8 +6,22 @@ read_db $results/5_2_route.odb
 set scene_corners {SS FF}
 source flow/common/corners.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$level.flow.sdc
+read_sdc -mode func constraints/$level.flow.sdc
 set_propagated_clock [all_clocks]
+
+# Time the shift mode beside the flow's, so that hold repair pads the shift
+# budgets of the ports into the clk_half and clk_smp registers. The flow's
+# constraints cannot time these, because scan_clk stops at the clock gates,
+# where the divided clocks are defined.
+read_sdc -mode shift constraints/$level.shift.sdc
+foreach corner $scene_corners {
+  set corner_libraries [lmap library [get_libs asap7sc7p5t_*_${corner}_*] {get_name $library}]
+  set block_libraries [lmap lef $block_lefs {expr {"[file rootname [file tail $lef]]_$corner"}}]
+  define_scene shift_$corner -mode shift -liberty [concat $corner_libraries $macro_libraries $block_libraries]
+}
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
 source $platform/setRC.tcl
 lassign [split $signal_layers -] bottom_layer top_layer
 set top_index [string range $top_layer 1 end]
