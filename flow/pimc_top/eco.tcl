@@ -32,8 +32,8 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_scenes 5_3_eco_before
 
-# Count the ends that miss setup at SS, or hold at either corner by the
-# 10 ps that the earlier stages keep in hand
+# Count the ends that miss setup at SS, or hold in either mode at either
+# corner by the 10 ps that the earlier stages keep in hand
 set setup_misses [llength [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 \
   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]]
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 \
