@@ -6,4 +6,4 @@ channel_scan_chains_first,pimc_channel,6_final,0.5,0.0,-341.0,0,0,,c4d7412 with 
 channel_scan_chains,pimc_channel,6_final,1.1,0.0,-34.5,0,0,15141,d628d69
 top_flow_sdc_scan_controls,pimc_top,5_1_grt,-311.6,-857400.5,1.1,0,,,5ab355e with the working copy's flow constraints
 top_port_skew,pimc_top,6_final,5.4,0.0,11.2,0,0,107163,bb7b825 with the trial flow constraints
-top_first_layout,pimc_top,6_final,8.1,0.0,12.5,0,0,107261,8514e10
+top_first_layout,pimc_top,6_final,5.7,0.0,12.5,0,0,107313,f05885f

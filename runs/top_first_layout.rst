@@ -1,10 +1,10 @@
 Top, first pass from placement to GDS
 =====================================
 
-The top was built with ``make gds-top`` at commit 8514e10, from synthesis
+The top was built with ``make gds-top`` at commit f05885f, from synthesis
 (34,743 cells, 4,949 registers) through placement, the clock tree, routing on
 M2 to M7, the timing ECO, fill and the GDS merge with the channel's own GDS,
-in 4 min 35 s on six threads. The channel views were those of the routed
+in about 5 min on six threads. The channel views were those of the routed
 channel with its scan chains. The flow's constraints count ``scan_en`` and
 ``scan_mode`` from the registers' mean arrival and leave their functional
 setup, and that of the scan outputs, unchecked, which the first attempt below
@@ -64,26 +64,48 @@ Stage         Setup WNS (ps)  Hold WNS (ps)  Overflow  Router DRC  Area (um2)   
 4_cts         13.9            10.0                                 106,518      85 s
 5_1_grt       22.4            11.0           0                     107,251
 5_2_route     8.1             10.6                     0           107,251      51 s
-5_3_eco       8.1             12.5                     0           107,261      22 s
-6_final       8.1             12.5                     0           107,261      21 s
+5_3_eco       5.7             12.5                     0           107,313      40 s
+6_final       5.7             12.5                     0           107,313      15 s
 ============  ==============  =============  ========  ==========  ===========  ======
 
-The placement time includes the floorplan, and the GDS merge took 47 s. The
+The placement time includes the floorplan, and the GDS merge took 54 s. The
 area is the design area with the channels and SRAMs (100,095 um2). The top's
-own 53,432 cells take 6,760 um2, of which 1,381 um2 are the 17,889 buffers of
+own 54,024 cells take 6,812 um2, of which 1,433 um2 are the 18,481 buffers of
 repair. Placement slack is not shown: under ideal clocks the channel's clock
 pin is taken 318 ps early, so the RX inputs into the channels look late by
 about 370 ps. Global routing left 1,343 gcell edges over their adjusted
 capacity, all with free tracks, so there is no overflow. Detailed routing
-took seven iterations to 0 violations. The ECO padded one hold end and its
-neighbours with 162 cells and routed 326 nets again.
+took seven iterations to 0 violations.
+
+The ECO times sign-off's shift mode beside the flow's constraints, because
+``scan_clk`` reaches no ``clk_half`` or ``clk_smp`` register in the flow's
+timing (see below). It found 71 ends under the hold margin, padded them with
+754 delay cells and routed 1,386 nets again to 0 violations. Shift-mode hold
+on the extracted wires:
+
+==========  =======================  =======================
+Corner      Before the ECO           After the ECO
+==========  =======================  =======================
+SS          -377.4 ps, 14 ends       +7.4 ps
+FF          -231.2 ps, 52 ends       -38.4 ps, 32 ends
+==========  =======================  =======================
+
+The scan inputs into the top's chains are mended. The ends left at FF are
+AXI4-Lite write inputs, where the padding that shift hold needs at FF would
+take the functional setup at SS, now 5.7 ps, below zero, so repair stopped.
+
+The project's clock tree check, flat across the channels' netlists, passes
+at SS and FF: skew within a channel is 16.7 ps at most (limit 60), between
+the levels 104.8 ps (limit 120), and the channels' registers reach 586.5 ps
+at most through the hierarchy (limit 650; 588.3 ps and 765 for the divided
+clocks).
 
 All 268 RX port buffers stand beside their pins in the south strip. No RX
 hold cells were needed at the top, because the channel pads its RX inputs
 for the shift budget at its own pins. The tightest port paths at SS are the
-RX inputs (8.1 ps) and the AXI4-Lite inputs (22.5 ps), whose hold padding for
-FF costs about three times as much delay at SS. The AXI4-Lite outputs keep
-82.1 ps.
+RX inputs (8.1 ps) and, after the ECO, the AXI4-Lite inputs (5.7 ps), whose
+hold padding for FF costs about three times as much delay at SS. The
+AXI4-Lite outputs keep 82.1 ps.
 
 First attempts
 --------------
@@ -128,14 +150,46 @@ Sign-off
 --------
 
 ``signoff run --only slack,electrical,clocks,placement,routing`` on the
-routed DEF and the merged GDS:
+routed DEF and the merged GDS took 54 min:
 
 ::
 
-  (sign-off lines)
+  PASS  placement    4 of 4 items passed, 195 s
+  PASS  electrical   13 of 13 items passed, 1898 s
+  FAIL  slack        46 of 48 items passed, 1898 s
+          fail hold/shift/TT: -0.024235 ns (at least 0), s_axil_wvalid to u_axil_port.write_data[6]$_DFFE_PP_/D; 16 of 12044 endpoints miss, by 0.2369 ns in all
+          fail hold/shift/FF: -0.039915 ns (at least 0), s_axil_wvalid to u_axil_port.write_data[6]$_DFFE_PP_/D; 34 of 12044 endpoints miss, by 0.7505 ns in all
+  PASS  clocks       13 of 13 items passed, 3024 s
+  PASS  routing      5 of 5 items passed, 3246 s
+
+=============================  =========
+Figure                         Value
+=============================  =========
+setup slack, func SS           +14.8 ps
+hold slack, func FF            +12.4 ps
+hold slack, shift SS           +4.0 ps
+hold slack, shift FF           -39.9 ps
+clock latency                  531.0 ps
+clock skew                     85.5 ps
+port skew                      57.1 ps
+clock slew                     22.8 ps
+router violations              0
+utilization                    65.9%
+=============================  =========
+
+The layout before the shift-mode ECO failed shift hold at every corner, from
+the scan inputs (-384 ps at SS, 13 ends, and -235 ps at FF, 54 ends). The
+first layout above failed the port skew and also functional setup, by 571 ps
+at SS on 151 channel coefficient inputs whose multicycle paths the
+sign-off timer did not match; the constraints now name those pins by name.
 
 What is open
 ------------
 
-The ``scan_en`` and ``scan_out`` changes above belong in the top's flow
-constraints; until they are made there, ``make top`` stops at global route.
+The AXI4-Lite write inputs miss shift-mode hold at TT and FF by up to 40 ps.
+Their shift minimum of 0 ps at the pin against registers at 262 ps at FF
+asks for about 270 ps of padding there, which the delay cells stretch to
+some 800 ps at SS, while functional setup at SS leaves 5.7 ps. Padding with
+buffers, whose delay grows less from FF to SS, or a shift minimum that counts
+from the registers' arrival would close it. The port skew rule keeps the
+port registers from moving earlier.
