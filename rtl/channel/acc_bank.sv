@@ -311,7 +311,7 @@ module acc_bank #(
 
   // A macro never reads and writes one address in the same cycle
   for (genvar m = 0; m < 3; m++) begin : g_check
-    assert property (@(posedge clk_half) disable iff (!half_rst_n)
+    assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1)
       !(write_enable && read_enable[m] && write_address == read_address[m]));
   end
 

@@ -336,9 +336,9 @@ module coef_update #(
   assign coef_busy = drain_active | pop | stage_valid;
 
   // The tap queue never overflows, and an update is ready at its switch
-  assert property (@(posedge clk_half) disable iff (!half_rst_n)
+  assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1)
     ({1'b0, fill} + {2'b0, push_count}) <= 5'(DEPTH));
-  assert property (@(posedge clk_half) disable iff (!half_rst_n)
+  assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1)
     (update_valid && slot_count == 6'd49 && phase == 2'd1) |-> done_count == 5'd24);
 
 endmodule

@@ -130,7 +130,7 @@ module clock_gen (
   end
 
   // Check that div_sync marks the last core cycle of a slot outside reset and shift mode
-  assert property (@(posedge clk_root) disable iff (!rst_sync_n || scan_mode)
+  assert property (@(posedge clk_root) disable iff (rst_sync_n !== 1'b1 || scan_mode !== 1'b0)
     div_sync == (phase == 2'd3));
 
 endmodule
