@@ -13,8 +13,8 @@ set_input_delay {*}$outside -min 0 [get_ports scan_mode]
 # Shift budgets of the ports that reach top ports, whose minimum lies below
 # the functional one. scan_clk enters on the clk_core pin, so these budgets
 # count from a clk_core edge at the pin, and hold repair pads them for shift.
-set_input_delay -clock clk_core -min -240 [get_ports scan_in*]
-set_input_delay -clock clk_core -min -240 -add_delay [get_ports {rx_in_tdata* rx_in_tvalid}]
+set_input_delay -clock clk_core -min -150 [get_ports scan_in*]
+set_input_delay -clock clk_core -min -150 -add_delay [get_ports {rx_in_tdata* rx_in_tvalid}]
 
 # scan_in reaches the chains' SI pins only, which functional mode never
 # selects. Its functional setup is not checked, because the padding that shift

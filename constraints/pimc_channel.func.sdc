@@ -64,13 +64,14 @@ set outside [at_mean_arrival clk_smp]
 set_output_delay {*}$outside -max 1000 $smp_outputs
 set_output_delay {*}$outside -min 0 $smp_outputs
 
-# RX stream: the top's port budgets moved to this pin by the 240 ps trunk
+# RX stream: the top's port budgets moved to this pin by the trunk, 225 to
+# 240 ps at SS for the maximum and 140 to 150 ps at FF for the minimum
 set rx_inputs [get_ports {rx_in_tdata* rx_in_tvalid}]
 set rx_outputs [get_ports {rx_in_tready rx_out_*}]
-set_input_delay -clock clk_smp -max 1604 $rx_inputs
-set_input_delay -clock clk_smp -min -90 $rx_inputs
+set_input_delay -clock clk_smp -max 1619 $rx_inputs
+set_input_delay -clock clk_smp -min 0 $rx_inputs
 set_output_delay -clock clk_smp -max 2084 $rx_outputs
-set_output_delay -clock clk_smp -min 240 $rx_outputs
+set_output_delay -clock clk_smp -min 140 $rx_outputs
 
 # Scan data, still timed on clk_core
 set outside [at_mean_arrival clk_core]

@@ -94,22 +94,26 @@ Channel port budgets
 --------------------
 
 The RX ports of the top reach the channel pins through port buffers only, so
-the channel takes the top's budgets moved to its pin by the trunk's 240 ps.
-An input arrives 240 ps earlier against the channel's clock, and an output is
-needed 240 ps later. These budgets are pin timing as at the top.
+the channel takes the top's budgets moved to its pin by the trunk. An input
+arrives that much earlier against the channel's clock, and an output is needed
+that much later. Each bound takes the trunk's delay at the corner where it
+binds, and the end of its range that asks more of the channel: 225 to 240 ps
+at SS for the maximum, and 140 to 150 ps at FF for the minimum. The flat clock
+tree check of the routed top measured 232 to 233 ps and 143 to 144 ps. These
+budgets are pin timing as at the top.
 
 ==================  ========  ===========  ================  ==============
 Ports               Bound     Top budget   Trunk insertion   Channel budget
                               (ps)         (ps)              (ps)
 ==================  ========  ===========  ================  ==============
-``rx_in_tdata``,    max       1844         240               1604
-``rx_in_tvalid``    min       150          240               -90
-``rx_in_tready``,   max       1844         240               2084
-``rx_out_*``        min       0            240               240
+``rx_in_tdata``,    max       1844         225 (SS)          1619
+``rx_in_tvalid``    min       150          150 (FF)          0
+``rx_in_tready``,   max       1844         240 (SS)          2084
+``rx_out_*``        min       0            140 (FF)          140
 ==================  ========  ===========  ================  ==============
 
 The channel pads its RX input hold for the whole hierarchy's insertion, which
-the -90 ps minimum asks for.
+the minimum of 0 ps asks for.
 
 The other channel ports face registers of the top. Their budgets count from
 the mean clock arrival at the channel's registers (``at_mean_arrival``),
@@ -154,29 +158,31 @@ and the maximum leaves far more slack in the 5 ns shift cycle.
 The ports that reach top ports through port buffers only (``rx_in_*``,
 ``rx_in_tready``, ``rx_out_*``, ``scan_in`` and ``scan_out``) take the
 top's shift budget of 1.5 ns each way, moved to the channel pin by the
-trunk's 240 ps, as pin timing:
+trunk as in functional mode, as pin timing:
 
 ========  ===========  ================  ==============
 Bound     Top budget   Trunk insertion   Channel budget
           (ps)         (ps)              (ps)
 ========  ===========  ================  ==============
-in max    1500         240               1260
-in min    0            240               -240
-out max   1500         240               1740
-out min   0            240               240
+in max    1500         225 (SS)          1275
+in min    0            150 (FF)          -150
+out max   1500         240 (SS)          1740
+out min   0            140 (FF)          140
 ========  ===========  ================  ==============
 
 The top forces ``div_sync`` low while ``scan_mode`` is high, so that no stale
 pulse reloads a channel's phase counter at scan exit. The channel's shift
 file therefore holds ``div_sync`` at 0 by case analysis.
 
-The -240 ps minimum asks the channel to pad each such input for the trunk and
-its own insertion. With the planned 360 ps of channel insertion at the slow
-corner, that is 240 + 360 + 8 = 608 ps of path. The budget stays 240 ps at
-the fast corner, where the channel's insertion is about 200 ps, so such an
-input still needs about 450 ps of fast-corner delay. Delay cells are about
-three times slower at the slow corner, so that padding takes well over 1 ns
-there, out of the setup budget that functional mode leaves the same path.
+The -150 ps minimum asks the channel to pad each such input for the trunk and
+its own insertion at FF, about 150 + 200 + 8 = 358 ps of path. An earlier
+budget moved the minimum by the trunk's 240 ps at SS. At FF that asked about
+90 ps more padding than the hierarchy needs, which delay cells stretch to
+about 200 ps at SS, and the RX inputs then missed functional setup into the
+capture tap in flat timing. Hold repair uses the SLVT delay cells only, whose
+delay grows 1.8 times from FF to SS, close to the LVT clock tree's 1.7, where
+the RVT ones grow 2.2 times, so that a pad that hold asks for at FF takes the
+least setup at SS.
 
 Scan chains
 -----------

@@ -31,18 +31,19 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
-# RX stream: the top's budgets moved to the channel pin by the trunk's 240 ps
+# RX stream: the top's budgets moved to the channel pin by the trunk, 225 to 240 ps
+# at SS for the maximum and 140 to 150 ps at FF for the minimum
 [[timing.port]]
 name = "rx_in_*"
 modes = ["func"]
-input_ns = [-0.090, 1.604]
-output_ns = [0.240, 2.084]
+input_ns = [0.0, 1.619]
+output_ns = [0.140, 2.084]
 against = "pin"
 
 [[timing.port]]
 name = "rx_out_*"
 modes = ["func"]
-output_ns = [0.240, 2.084]
+output_ns = [0.140, 2.084]
 against = "pin"
 
 # Interfaces to the top's registers: the top takes 35% of the cycle that the transfer has,
@@ -99,13 +100,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.250]
 
-# Scan shift: the top's budget moved to the channel pin, for the ports that reach
-# top ports through port buffers only (RX stream and scan data)
+# Scan shift: the top's budget moved to the channel pin by the trunk, for the ports
+# that reach top ports through port buffers only (RX stream and scan data)
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.240, 1.260]
-output_ns = [0.240, 1.740]
+input_ns = [-0.150, 1.275]
+output_ns = [0.140, 1.740]
 against = "pin"
 
 # Drivers and loads of every port, clocks included
@@ -113,6 +114,20 @@ against = "pin"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# The channel reads sign copy A for terms 0 to 3 and copy B for terms 4 to 7,
+# and the low 24 bits of each coefficient part
+[[allow]]
+what = "unread_input"
+names = ["basis_sign_a[8]", "basis_sign_a[9]", "basis_sign_a[10]", "basis_sign_a[11]",
+         "basis_sign_a[12]", "basis_sign_a[13]", "basis_sign_a[14]", "basis_sign_a[15]",
+         "basis_sign_b[0]", "basis_sign_b[1]", "basis_sign_b[2]", "basis_sign_b[3]",
+         "basis_sign_b[4]", "basis_sign_b[5]", "basis_sign_b[6]", "basis_sign_b[7]",
+         "coef_data[24]", "coef_data[25]", "coef_data[26]", "coef_data[27]",
+         "coef_data[28]", "coef_data[29]", "coef_data[30]", "coef_data[31]",
+         "coef_data[56]", "coef_data[57]", "coef_data[58]", "coef_data[59]",
+         "coef_data[60]", "coef_data[61]", "coef_data[62]", "coef_data[63]"]
+reason = "the broadcast and the coefficient words are common to all four channels and keep the top's formats; each channel's lanes read sign copy A for terms 0 to 3 and copy B for terms 4 to 7, and the 24-bit coefficient parts"
 
 # Scan flops are swapped in after the floorplan and stitched after placement
 [[inserted]]

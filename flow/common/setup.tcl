@@ -29,8 +29,10 @@ foreach macro $macro_masters {
 # Bar cells without a scan twin, gates, scan cells for repair, and the crowding sizes
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
-# Free the delay cells for hold repair
-unset_dont_use [get_lib_cells HB*]
+# Free only the SLVT delay cells for hold repair. Their delay follows the LVT
+# clock tree's from FF to SS (1.8 times against 1.7, where the RVT cells take
+# 2.2), so a pad that hold asks for at FF costs the least setup at SS.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_SL]
 
 # Name the scan twin of a flop master, as SDFHx2 for DFFHQNx2
 proc scan_twin {master_name} {
