@@ -318,6 +318,11 @@ reset-sim divider-sim: %-sim:
 	  echo "FAIL netlists view not run: no $(TOP)/6_final.v yet"; status=1; \
 	fi; exit $$status
 
+# Bump feed points for the top's IR drop analysis, from the routed top's M9 straps
+.PHONY: bumps
+bumps: $(TOP)/6_final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --out signoff/pimc_top.bumps.toml
+
 # Layout picture of the routed top for the README
 .PHONY: picture
 picture: $(TOP)/6_final.gds

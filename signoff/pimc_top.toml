@@ -1,4 +1,4 @@
-include = "signoff/pimc_top.limits.toml"
+include = ["signoff/pimc_top.limits.toml", "signoff/pimc_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -30,10 +30,11 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# The channel partition, hardened apart, by its views from the placed channel
+# The channel partition, hardened apart, by its views from the routed channel
 [[macro]]
 name = "pimc_channel"
 lef = "build/pimc_channel/views/pimc_channel.lef"
+gds = "build/pimc_channel/6_final.gds"
 lib = { slow = "build/pimc_channel/views/pimc_channel_SS.lib", typical = "build/pimc_channel/views/pimc_channel_TT.lib", fast = "build/pimc_channel/views/pimc_channel_FF.lib" }
 
 # Scan data in functional mode, timed on clk_core: the outside takes 35% of the cycle
