@@ -71,7 +71,7 @@ $(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.flow.sdc constraints/%.func.
 
 # Layout stages, each saving its database
 FLOW_COMMON = flow/common/setup.tcl flow/$$*/setup.tcl constraints/$$*.flow.sdc constraints/$$*.func.sdc
-VIEWS_pimc_top = $(CHANNEL_VIEWS)/pimc_channel.lef $(CHANNEL_VIEWS)/pimc_channel_SS.lib
+VIEWS_pimc_top = $(CHANNEL_VIEWS)/pimc_channel.lef $(CHANNEL_VIEWS)/pimc_channel_SS.lib $(CHANNEL)/reports/6_final_clocks.txt
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/common/floorplan.tcl flow/common/scan.tcl \
     flow/$$*/floorplan.tcl $(FLOW_COMMON) $$(VIEWS_$$*)
@@ -96,7 +96,7 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/$$*/eco.tcl $(STAGE_COMMON
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb flow/common/finish.tcl $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/finish.tcl 2>&1 | tee $(@D)/6_finish.log
 
-$(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb ;
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef $(BUILD)/%/reports/6_final_clocks.txt: $(BUILD)/%/6_final.odb ;
 
 # Keep the final DEF and SPEF, which sign-off and the own checks read, though make meets them only on the way
 .PRECIOUS: $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef

@@ -28,12 +28,20 @@ set pin_groups {
 # Keep the clock generator out of the scan chains: phase counter, div_sync and slot flag
 set scan_exclude {u_clock_gen.*}
 
-# Clock tree: the channel's own mean insertion at SS, to which the top's
-# registers are matched behind the trunk, and the arrival at the clock gates.
-# The gates' enables come from the phase counter, on the late tree beside
-# them, and need about 85 ps of setup, while the RX budgets want the divided
-# clocks to start as near the port's edge as that allows.
-set channel_insertion 331.0
+# Clock tree: the channel's own mean insertion at SS, read from the routed
+# channel's clock report, to which the top's registers are matched behind the
+# trunk, and the arrival at the clock gates. The gates' enables come from the
+# phase counter, on the late tree beside them, and need about 85 ps of setup,
+# while the RX budgets want the divided clocks to start as near the port's
+# edge as that allows.
+set channel_clock_report [file dirname $channel_views]/reports/6_final_clocks.txt
+set report_file [open $channel_clock_report]
+set report_text [read $report_file]
+close $report_file
+if {![regexp {SS\s+clk_core\s+mean arrival\s+([0-9.]+) ps} $report_text -> channel_insertion]} {
+  error "no SS clk_core mean arrival in $channel_clock_report"
+}
+puts "Channel clk_core insertion at SS: $channel_insertion ps"
 set gate_insertion 120.0
 
 # The AXI4-Lite port registers' arrival at SS on the placement estimate,
