@@ -35,6 +35,14 @@ set_input_delay -clock scan_clk -min 0 -add_delay $shift_inputs
 set_output_delay -clock scan_clk -max 1500 -add_delay $shift_outputs
 set_output_delay -clock scan_clk -min 0 -add_delay $shift_outputs
 
+# The timer cuts the loop through the clock mux at the gates, so scan_clk
+# reaches only the clk_core registers here. Set the shift minimum of every
+# input on clk_core as well, whose edge at its port reaches every register
+# through the same mux, gates and tree, so that hold repair pads the inputs
+# into the clk_half and clk_smp registers for shift in the same pass as for
+# functional mode.
+set_input_delay -clock clk_core -min 0 -add_delay $shift_inputs
+
 # scan_in reaches the chains' SI pins only, which functional mode never
 # selects. Its functional setup is not checked, because the padding that shift
 # hold needs is longer than the core cycle at the slow corner.

@@ -55,7 +55,7 @@ estimate_parasitics -placement
 # hand, because flat timing across the hierarchy reads it a few ps worse.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 check_placement
 

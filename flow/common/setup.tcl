@@ -29,10 +29,19 @@ foreach macro $macro_masters {
 # Bar cells without a scan twin, gates, scan cells for repair, and the crowding sizes
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
-# Free only the SLVT delay cells for hold repair. Their delay follows the LVT
-# clock tree's from FF to SS (1.8 times against 1.7, where the RVT cells take
-# 2.2), so a pad that hold asks for at FF costs the least setup at SS.
+# Free the SLVT delay cells for hold repair
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_SL]
+
+# Repair hold with SLVT delay cells and buffers only. Their delay grows 1.6 to
+# 1.8 times from FF to SS, close to the LVT clock tree's 1.7, where the RVT
+# cells' grows up to 2.2 times, so a pad that hold asks for at FF takes the
+# least setup at SS.
+proc repair_hold {args} {
+  set other_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+  set_dont_use $other_buffers
+  repair_timing -hold {*}$args
+  unset_dont_use $other_buffers
+}
 
 # Name the scan twin of a flop master, as SDFHx2 for DFFHQNx2
 proc scan_twin {master_name} {

@@ -44,7 +44,7 @@ if {$setup_misses + $hold_misses > 0} {
     repair_timing -setup -skip_cell_moves
   }
   if {$hold_misses > 0} {
-    repair_timing -hold -hold_margin 10
+    repair_hold -hold_margin 10
   }
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

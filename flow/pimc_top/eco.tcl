@@ -55,7 +55,7 @@ if {$setup_misses + $hold_misses > 0} {
     repair_timing -setup -skip_cell_moves
   }
   if {$hold_misses > 0} {
-    repair_timing -hold -hold_margin 10
+    repair_hold -hold_margin 10
   }
   set held {}
   foreach inst [$block getInsts] {
