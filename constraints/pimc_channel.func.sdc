@@ -64,11 +64,13 @@ set outside [at_mean_arrival clk_smp]
 set_output_delay {*}$outside -max 1000 $smp_outputs
 set_output_delay {*}$outside -min 0 $smp_outputs
 
-# RX stream: the top's port budgets moved to this pin by the trunk, 225 to
-# 240 ps at SS for the maximum and 140 to 150 ps at FF for the minimum
+# RX stream: the top's port budgets moved to this pin. The top's inputs count
+# from its clk_smp gate, about 185 ps after its clk_core port at SS, and pass a
+# port buffer of about 50 ps. The trunk to this pin takes 215 to 240 ps at SS
+# and 140 to 150 ps at FF. Each bound takes the figures that ask the most.
 set rx_inputs [get_ports {rx_in_tdata* rx_in_tvalid}]
 set rx_outputs [get_ports {rx_in_tready rx_out_*}]
-set_input_delay -clock clk_smp -max 1619 $rx_inputs
+set_input_delay -clock clk_smp -max 1865 $rx_inputs
 set_input_delay -clock clk_smp -min 0 $rx_inputs
 set_output_delay -clock clk_smp -max 2084 $rx_outputs
 set_output_delay -clock clk_smp -min 140 $rx_outputs

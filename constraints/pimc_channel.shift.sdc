@@ -49,11 +49,11 @@ set_output_delay {*}$outside -max 1000 $tap_outputs
 set_output_delay {*}$outside -min 0 $tap_outputs
 
 # RX stream and scan data, which reach top ports through port buffers only:
-# the top's shift budget moved to this pin by the trunk, 225 to 240 ps at SS
-# for the maximum and 140 to 150 ps at FF for the minimum
+# the top's shift budget moved to this pin by the trunk (215 to 240 ps at SS,
+# 140 to 150 ps at FF) and the port buffer (up to 50 ps at SS)
 set shift_inputs [get_ports {rx_in_tdata* rx_in_tvalid scan_in*}]
 set shift_outputs [get_ports {rx_in_tready rx_out_* scan_out*}]
-set_input_delay -clock scan_clk -max 1275 $shift_inputs
+set_input_delay -clock scan_clk -max 1335 $shift_inputs
 set_input_delay -clock scan_clk -min -150 $shift_inputs
 set_output_delay -clock scan_clk -max 1740 $shift_outputs
 set_output_delay -clock scan_clk -min 140 $shift_outputs

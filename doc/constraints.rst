@@ -94,23 +94,30 @@ Channel port budgets
 --------------------
 
 The RX ports of the top reach the channel pins through port buffers only, so
-the channel takes the top's budgets moved to its pin by the trunk. An input
-arrives that much earlier against the channel's clock, and an output is needed
-that much later. Each bound takes the trunk's delay at the corner where it
-binds, and the end of its range that asks more of the channel: 225 to 240 ps
-at SS for the maximum, and 140 to 150 ps at FF for the minimum. The flat clock
-tree check of the routed top measured 232 to 233 ps and 143 to 144 ps. These
-budgets are pin timing as at the top.
+the channel takes the top's budgets moved to its pin. The top's RX budgets
+count from its ``clk_smp`` gate, about 180 ps after its ``clk_core`` port at
+SS and 100 ps at FF, where the generated clock starts. An input then passes a
+port buffer of up to 50 ps at SS, and the trunk delivers the channel's clock
+to its pin 215 to 240 ps after the port at SS and 140 to 150 ps at FF. Each
+input bound takes the figures, at the corner where it binds, that ask the
+most of the channel. The output bounds leave out the gate and the port
+buffer, since the gate would ease them by more than the buffer asks. The flat
+clock tree check of the routed top measured the trunk. These budgets are pin
+timing as at the top.
 
-==================  ========  ===========  ================  ==============
-Ports               Bound     Top budget   Trunk insertion   Channel budget
-                              (ps)         (ps)              (ps)
-==================  ========  ===========  ================  ==============
-``rx_in_tdata``,    max       1844         225 (SS)          1619
-``rx_in_tvalid``    min       150          150 (FF)          0
-``rx_in_tready``,   max       1844         240 (SS)          2084
-``rx_out_*``        min       0            140 (FF)          140
-==================  ========  ===========  ================  ==============
+==================  ========  ===========  =====================  ==============
+Ports               Bound     Top budget   Gate, buffer, trunk    Channel budget
+                              (ps)         (ps)                   (ps)
+==================  ========  ===========  =====================  ==============
+``rx_in_tdata``,    max       1844         +185, +50, -215 (SS)   1865
+``rx_in_tvalid``    min       150          +0, +0, -150 (FF)      0
+``rx_in_tready``,   max       1844         +0, +0, +240 (SS)      2084
+``rx_out_*``        min       0            +0, +0, +140 (FF)      140
+==================  ========  ===========  =====================  ==============
+
+An earlier budget of 1604 ps for the RX input maximum left out the gate and
+the port buffer. The channel then met it with 219 ps to spare while the top
+missed setup into the channel pins by 4.5 ps on ``rx_in_tvalid``.
 
 The channel pads its RX input hold for the whole hierarchy's insertion, which
 the minimum of 0 ps asks for.
@@ -157,17 +164,18 @@ and the maximum leaves far more slack in the 5 ns shift cycle.
 
 The ports that reach top ports through port buffers only (``rx_in_*``,
 ``rx_in_tready``, ``rx_out_*``, ``scan_in`` and ``scan_out``) take the
-top's shift budget of 1.5 ns each way, moved to the channel pin by the
-trunk as in functional mode, as pin timing:
+top's shift budget of 1.5 ns each way, moved to the channel pin as in
+functional mode. ``scan_clk`` is created on its port, so these budgets have
+no gate delay:
 
 ========  ===========  ================  ==============
-Bound     Top budget   Trunk insertion   Channel budget
+Bound     Top budget   Buffer, trunk     Channel budget
           (ps)         (ps)              (ps)
 ========  ===========  ================  ==============
-in max    1500         225 (SS)          1275
-in min    0            150 (FF)          -150
-out max   1500         240 (SS)          1740
-out min   0            140 (FF)          140
+in max    1500         +50, -215 (SS)    1335
+in min    0            +0, -150 (FF)     -150
+out max   1500         +0, +240 (SS)     1740
+out min   0            +0, +140 (FF)     140
 ========  ===========  ================  ==============
 
 The top forces ``div_sync`` low while ``scan_mode`` is high, so that no stale

@@ -31,12 +31,12 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
-# RX stream: the top's budgets moved to the channel pin by the trunk, 225 to 240 ps
-# at SS for the maximum and 140 to 150 ps at FF for the minimum
+# RX stream: the top's budgets moved to the channel pin, from the top's clk_smp gate
+# through its port buffer and the trunk (Geocronite-PIMC constraints, Channel port budgets)
 [[timing.port]]
 name = "rx_in_*"
 modes = ["func"]
-input_ns = [0.0, 1.619]
+input_ns = [0.0, 1.865]
 output_ns = [0.140, 2.084]
 against = "pin"
 
@@ -53,59 +53,69 @@ against = "pin"
 name = "rst_core_n"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.400]
+against = "mean"
 
 [[timing.port]]
 name = "div_sync"
 modes = ["func"]
 input_ns = [0.0, 0.400]
+against = "mean"
 
 [[timing.port]]
 name = "basis_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
+against = "mean"
 
 [[timing.port]]
 name = "coef_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
+against = "mean"
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
+against = "mean"
 
 [[timing.port]]
 name = "acc_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+against = "mean"
 
 [[timing.port]]
 name = "rx_tap_*"
 modes = ["func", "shift"]
 output_ns = [0.0, 1.000]
+against = "mean"
 
 [[timing.port]]
 name = "status*"
 modes = ["func", "shift"]
 output_ns = [0.0, 1.000]
+against = "mean"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.250]
+against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.250]
+against = "mean"
 
 # Scan shift: the top's budget moved to the channel pin by the trunk, for the ports
 # that reach top ports through port buffers only (RX stream and scan data)
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.150, 1.275]
+input_ns = [-0.150, 1.335]
 output_ns = [0.140, 1.740]
 against = "pin"
 
