@@ -334,7 +334,9 @@ While ``rst_n`` is low, ``rx_out_tdata`` is undefined. From the first
 ``clk_smp_out`` edge after ``rst_n`` rises it is 0 whenever
 ``rx_out_tvalid`` is low. The top holds its own ``clk_smp``
 domain in reset until then, because its sequence and the channels' are both
-fixed.
+fixed, and holds ``rx_out_tdata`` at 0 with it. From power-up the dividers'
+state is unknown, so a channel's divided registers may take their reset only
+after its gates restart, which is after ``rst_n`` rises.
 The capture buffer and the refinement memory are not cleared by any reset.
 Registers outside the reset synchronizers use synchronous reset, because no
 scan flip-flop of the kit has an asynchronous reset.

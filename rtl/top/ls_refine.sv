@@ -324,9 +324,10 @@ module ls_refine #(
     end else begin
       cap_start <= 1'b0;
       case (phase)
+        // Stay one cycle past the last word, whose write reaches the store a cycle late
         PHASE_CLEAR: begin
           clear_index <= clear_index + 7'd1;
-          if (clear_index == 7'd95) begin
+          if (clear_index == 7'd96) begin
             phase <= PHASE_IDLE;
           end
         end
@@ -993,7 +994,7 @@ module ls_refine #(
       end
 
       // Clear the store after reset
-      if (phase == PHASE_CLEAR) begin
+      if (phase == PHASE_CLEAR && clear_index <= 7'd95) begin
         store_request_ce <= 1'b1;
         store_request_we <= 1'b1;
         store_request_addr <= clear_index;

@@ -322,6 +322,7 @@ module pimc_top (
   logic [31:0] channel_scan_out;
   logic [3:0]  channel_in_ready;
   logic [3:0]  channel_out_valid;
+  logic [127:0] channel_out_data;
 
   pimc_channel u_ch0 (
     .clk_core      (clk_root),
@@ -349,7 +350,7 @@ module pimc_top (
     .rx_in_tdata   (rx_in_tdata[31:0]),
     .rx_in_tvalid  (rx_in_tvalid[0]),
     .rx_in_tready  (channel_in_ready[0]),
-    .rx_out_tdata  (rx_out_tdata[31:0]),
+    .rx_out_tdata  (channel_out_data[31:0]),
     .rx_out_tvalid (channel_out_valid[0]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
@@ -383,7 +384,7 @@ module pimc_top (
     .rx_in_tdata   (rx_in_tdata[63:32]),
     .rx_in_tvalid  (rx_in_tvalid[1]),
     .rx_in_tready  (channel_in_ready[1]),
-    .rx_out_tdata  (rx_out_tdata[63:32]),
+    .rx_out_tdata  (channel_out_data[63:32]),
     .rx_out_tvalid (channel_out_valid[1]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
@@ -417,7 +418,7 @@ module pimc_top (
     .rx_in_tdata   (rx_in_tdata[95:64]),
     .rx_in_tvalid  (rx_in_tvalid[2]),
     .rx_in_tready  (channel_in_ready[2]),
-    .rx_out_tdata  (rx_out_tdata[95:64]),
+    .rx_out_tdata  (channel_out_data[95:64]),
     .rx_out_tvalid (channel_out_valid[2]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
@@ -451,7 +452,7 @@ module pimc_top (
     .rx_in_tdata   (rx_in_tdata[127:96]),
     .rx_in_tvalid  (rx_in_tvalid[3]),
     .rx_in_tready  (channel_in_ready[3]),
-    .rx_out_tdata  (rx_out_tdata[127:96]),
+    .rx_out_tdata  (channel_out_data[127:96]),
     .rx_out_tvalid (channel_out_valid[3]),
     .scan_mode     (scan_mode),
     .scan_en       (scan_en),
@@ -459,11 +460,14 @@ module pimc_top (
     .scan_out      (channel_scan_out[31:24])
   );
 
-  // Drop the RX ready and valid outputs as soon as rst_n falls
+  // Drop the RX ready and valid outputs as soon as rst_n falls, and hold the corrected data at 0
+  // until slot 0
   // rst_smp_n asserts without a clock edge and releases on a clk_smp edge, so the ports keep
-  // their clk_smp launch.
+  // their clk_smp launch. A channel's divided registers take their reset only after its gates
+  // restart, which from power-up is after rst_n rises, so its data needs the same hold.
   assign rx_in_tready  = channel_in_ready & {4{rst_smp_n}};
   assign rx_out_tvalid = channel_out_valid & {4{rst_smp_n}};
+  assign rx_out_tdata  = channel_out_data & {128{rst_smp_n}};
 
   // Chains of the top's own registers are stitched in the flow
   assign scan_out[7:0] = 8'd0;
