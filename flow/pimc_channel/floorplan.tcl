@@ -55,10 +55,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build M1 and M2 rails and M5 straps, which are the supply pins
+# The straps stand 2.7 um apart, so that each accumulator macro's M4 bars meet
+# three straps of each supply. At 5.4 um the macros' 2 mW each dropped 0.66%
+# through the few vias, against the channel's share of 0.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
