@@ -93,6 +93,9 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/4_cts.odb flow/common/route.tcl $(STAGE_COM
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/$$*/eco.tcl $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/$*/eco.tcl 2>&1 | tee $(@D)/5_3_eco.log
 
+# The top's ECO also takes back hold pads that setup needs
+$(TOP)/5_3_eco.odb: flow/common/trim_hold.tcl
+
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb flow/common/finish.tcl $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/finish.tcl 2>&1 | tee $(@D)/6_finish.log
 

@@ -57,6 +57,9 @@ if {$setup_misses + $hold_misses > 0} {
   if {$hold_misses > 0} {
     repair_hold -hold_margin 10
   }
+  # Take back hold pads on paths under 5 ps of setup where hold leaves room
+  source flow/common/trim_hold.tcl
+  set joined_nets [trim_hold_padding SS 5 10]
   set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -81,6 +84,12 @@ if {$setup_misses + $hold_misses > 0} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach name $joined_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   foreach net [dict values $touched] {
