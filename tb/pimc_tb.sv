@@ -1187,8 +1187,11 @@ module pimc_tb;
     launch_hold_until = core_edges + 48;
   endtask
 
+  // Assert rst_n before the first clk_core edge, at half a period, as at power-up, so that
+  // no register runs from its arbitrary start state; the falling edge is after time 0, so
+  // that the reset synchronizers see it.
   task automatic power_on_reset();
-    #(1.0);
+    #(period_ns / 8.0);
     assert_rst_n();
     repeat (40) @(posedge clk_core);
     s_axil_aresetn = 1'b1;
