@@ -1,20 +1,15 @@
-# Take back hold padding where a path misses setup at the slow corner and the
-# hold slack through a pad leaves room for it.
-#
-# Hold repair pads each end for its worst minimum path, in either mode, and a
-# later setup repair may size the pads up into faster but steeper cells. On a
-# path that shares pads with other inputs, such as the AXI4-Lite write inputs
-# behind their valid gating, the pads on the shared part can then hold more
-# minimum delay than any end needs, while the slowest of its paths misses
-# setup by a few picoseconds. For each end under the setup target in the
-# given scene, this removes pads on its worst path, the largest delay first,
-# until the end reaches the target, as long as the worst hold slack through
-# the pad, over both modes and all their scenes, stays above the margin with
-# the pad's delay taken off. The target leaves room for the change that
-# rerouting the joined nets brings. The pad's delay at
-# the fast corner is counted as its slow-corner delay over 1.5, less than any
-# cell's ratio here (1.6 to 2.4), so the estimate errs on the side of hold.
-# The names of the nets that the removals join are returned, for rerouting.
+# Hold pad trimming
+
+# Hold repair pads each end for its worst minimum path in either mode, and a
+# later setup repair may size the pads up into faster but steeper cells. Where
+# pads are shared behind a gating input, as on the AXI4-Lite write inputs,
+# the shared part can then hold more minimum delay than any end needs while
+# its slowest path misses setup by a few picoseconds. For each end under the
+# setup target, remove pads on its worst path, the largest first, while the
+# worst hold slack through the pad over both modes stays above the margin
+# with the pad's fast-corner delay taken off. That delay is counted as the
+# slow-corner delay over 1.5, below every cell's ratio here (1.6 to 2.4). The
+# target leaves room for rerouting the joined nets, whose names are returned.
 proc trim_hold_padding {setup_scene setup_target hold_margin {ratio 1.5}} {
   set rerouted {}
   set removed 0
@@ -26,18 +21,18 @@ proc trim_hold_padding {setup_scene setup_target hold_margin {ratio 1.5}} {
     # Pads on the path with their delay at the slow corner
     set pads {}
     set previous_arrival ""
-    set previous_instance ""
+    set previous_pin ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
       set name [get_full_name $pin]
-      if {[regexp {^(hold[0-9]+)/Y$} $name -> pad] && $previous_instance eq "$pad/A"} {
+      if {[regexp {^(hold[0-9]+)/Y$} $name -> pad] && $previous_pin eq "$pad/A"} {
         lappend pads [list $pad [expr {$arrival - $previous_arrival}]]
       }
       set previous_arrival $arrival
-      set previous_instance $name
+      set previous_pin $name
     }
-    # Largest first: fewest removals for the slack wanted
+    # Remove the largest pads first
     foreach entry [lsort -real -decreasing -index 1 $pads] {
       if {$slack >= $setup_target} {
         break
