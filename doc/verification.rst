@@ -143,48 +143,50 @@ first core edge after that, all ten divided clocks must fire together.
 Last results
 ------------
 
-These runs read the channel and the top as routed by 09:18 UTC on 2026-12-21,
-with the scripts and constraints of commit ``9093dea`` (``make own-checks``).
+These runs read the channel routed at commit ``89f5d85`` and the top routed
+at commit ``64b858c`` (the channel's inputs did not change in between), with
+the scripts of commit ``64b858c`` (``make own-checks scan-sim-channel
+scan-sim-top``).
 
 =====================  ========================================================  ========================
 Check                  Figures                                                   Result
 =====================  ========================================================  ========================
-Clock tree, channel    SS: skew 15.1 to -16.7 ps over 215,342 pairs, every       pass
-                       clock pair within 16.7 ps; insertion ``clk_core`` 331.8
-                       to 352.1 ps, ``clk_half`` 339.8 to 354.0 ps, ``clk_smp``
-                       337.4 to 349.4 ps. FF: skew 11.8 to -8.5 ps; insertion
-                       at most 203.8, 207.7 and 205.0 ps
-Clock tree, top        SS: channel pairs 15.1 to -16.7 ps, top to channel 51.9   pass
-                       to -19.4 ps over 8,676 pairs; insertion through the
-                       hierarchy at most 585.7 ps (``clk_core``) and 587.4 ps
-                       (divided), channel registers at most 349.7 ps from their
-                       pin, AXI4-Lite port registers 434.5 to 440.7 ps. FF: top
-                       to channel 43.4 to -30.3 ps
-Flat timing            SS functional: ``scan_in`` into the channels' first       25 misses, listed in
-                       chain flops -1040.5 ps setup, RX input into the           ``signoff/pending``
-                       channels' ``rx_tap_data`` -51.1 ps setup, ``scan_in[5]``
-                       into the top's first chain flop -434.4 ps hold; every
-                       other interface meets. FF functional: ``scan_in`` -217.6
-                       ps setup, ``scan_in[5]`` -264.0 ps hold. Shift:
-                       ``scan_in[5]`` hold -432.9 ps (SS) and -263.0 ps (FF)
-Outline                channel utilization 61.84% at the floorplan and 67.77%    pass
+Clock tree, channel    SS: skew 12.8 to -16.7 ps over 215,342 pairs, every       pass
+                       clock pair within 16.7 ps; insertion ``clk_core`` 327.2
+                       to 343.0 ps, ``clk_half`` 328.5 to 344.4 ps, ``clk_smp``
+                       325.8 to 333.8 ps. FF: skew 12.7 to -13.8 ps; insertion
+                       at most 204.1, 201.7 and 199.8 ps
+Clock tree, top        SS: channel pairs 12.8 to -16.7 ps, top to channel 116.1  pass
+                       to -82.5 ps over 8,676 pairs; insertion through the
+                       hierarchy at most 577.1 ps (``clk_core``) and 578.5 ps
+                       (divided), channel registers at most 340.3 ps from their
+                       pin, AXI4-Lite port registers 436.2 to 452.7 ps. FF: top
+                       to channel 88.2 to -68.8 ps
+Flat timing            every interface and path group meets in both modes at     1 miss, listed in
+                       SS and FF but one: ``clk_core`` hold at FF inside the     ``signoff/pending``
+                       channels, -6.9 ps on 4 ends, from a full adder's
+                       carry input to its sum
+Outline                channel utilization 61.84% at the floorplan and 67.74%    pass
                        routed, outline 1.397; die 1.938, plain channels 10.368
                        um
-SLVT share             channel 11.48%, top 17.18%, whole block 12.24%            pass
+SLVT share             channel 16.81%, top 27.65%, whole block 18.33%            pass
+Scan shift simulation  all 8 channel chains and all 40 chains of the top         pass
 Reset simulation       13 control outputs known on the RTL, on the top's RTL     pass
                        with the channel's netlist, and on both final netlists
 Divider simulation     five divider pairs in phase after reset and after scan    pass
                        exit, on the same three views
 =====================  ========================================================  ========================
 
-The flat misses have three causes. Each channel pads ``scan_in`` with about
-1.1 ns of delay cells for shift-mode hold, which does not fit the 250 ps
-functional budget of ``scan_in`` within a core cycle. Each channel pads its
-RX inputs with about 1.2 ns of delay cells for the hold of the whole
-hierarchy, and the top's ``clk_smp`` reaches its gate 171 ps after the port,
-which moves the RX launch later than the channel's budget at its pin
-assumes. The top's first chain flop behind ``scan_in[5]`` has about 80 ps of
-delay cells against a clock that reaches it about 600 ps after the port.
+The flat hold miss comes from the timer's model of inputs that switch
+together, its default when a design is timed from its netlist and SPEF. The
+full adders' three inputs are launched by one clock edge, and switching
+together takes their carry-to-sum delay at FF from about +15 ps to between
+-1 and -5 ps. The flow times the same path with the same wires at +47.2 ps,
+and sign-off's slack check of the channel passes hold at FF (+11.9 ps), so
+neither pads it. The flat misses of earlier layouts (setup on the RX inputs
+into the capture tap and on ``scan_in``, hold behind ``scan_in[5]``) are
+gone: the channel's RX and scan budgets now count the top's gate, port
+buffer and trunk at the corner where each binds (``doc/constraints.rst``).
 
 Each check was also seen to fail once on a bad input in a scratch copy. The
 skew limit set to 10 ps and the ``clk_core`` insertion limit to 300 ps gave
