@@ -66,9 +66,11 @@ A channel's own clock starts at its ``clk_core`` pin, 240 ps later.
 Top port budgets
 ----------------
 
-Every top budget is pin timing against the port clock, so the insertion
+Every data budget is pin timing against the port clock, so the insertion
 delay of the register that launches or captures the data is inside the
-block's share. The figures are the specification's locked limits.
+block's share. The figures are the specification's locked limits, except
+for the scan data ports in functional mode, whose budgets are the project's
+own and count from the mean arrival of the ``clk_core`` registers.
 
 =====================  ==============  ==================  ==================
 Ports                  Clock           Input (ps) max,     Output (ps) max,

@@ -42,13 +42,11 @@ lib = { slow = "build/pimc_channel/views/pimc_channel_SS.lib", typical = "build/
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.250]
-against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.250]
-against = "mean"
 
 # Scan flops are swapped in after the floorplan and stitched after placement
 [[inserted]]
