@@ -1332,6 +1332,7 @@ module pimc_tb;
     longint best;
     longint size;
     logic [63:0] value;
+    logic [63:0] profile [32];
     logic signed [31:0] part_i;
     logic signed [31:0] part_q;
     load_case("lags");
@@ -1346,16 +1347,26 @@ module pimc_tb;
     for (int c = 0; c < 4; c++) begin
       term = int'(prm(5 + 2 * c));
       lag_index = int'(prm(6 + 2 * c));
+
+      // Compare every sum of the channel
+      for (int v = 0; v < 8 * lags; v++) begin
+        read_pair(sums_address(c, v), value);
+        if (value != word_mem[8 * lags * c + v]) begin
+          fail($sformatf("channel %0d term %0d lag %0d: expected %s, got %s", c, v / lags,
+                         v % lags + 3, hex64(word_mem[8 * lags * c + v]), hex64(value)));
+        end
+        if (v / lags == term) begin
+          profile[v % lags] = value;
+        end
+      end
+      note($sformatf("channel %0d: %0d sums read", c, 8 * lags));
+
+      // Find the peak of the path's term
       peak = -1;
       best = -1;
       for (int j = 0; j < lags; j++) begin
-        read_pair(sums_address(c, term * lags + j), value);
-        if (value != word_mem[c * lags + j]) begin
-          fail($sformatf("channel %0d term %0d lag %0d: expected %s, got %s", c, term, j + 3,
-                         hex64(word_mem[c * lags + j]), hex64(value)));
-        end
-        part_i = value[31:0];
-        part_q = value[63:32];
+        part_i = profile[j][31:0];
+        part_q = profile[j][63:32];
         size = (part_i < 0 ? -longint'(part_i) : longint'(part_i))
              + (part_q < 0 ? -longint'(part_q) : longint'(part_q));
         if (size > best) begin

@@ -325,12 +325,15 @@ def case_lags():
         case.param(f"channel {c} term", term)
         case.param(f"channel {c} lag index of the path", lag_index)
     add_status(case, "final", model)
+
+    # Write every sum of every channel, term by term
     for c, (term, lag_index) in enumerate(paths):
-        profile = []
-        for j in range(LAGS):
-            value = model.channels[c].read_word(term * LAGS + j)
-            profile.append(abs(value[0]) + abs(value[1]))
-            case.word(f"channel {c} term {term} lag index {j}", value)
+        for t in range(pm.TERMS):
+            for j in range(LAGS):
+                value = model.channels[c].read_word(t * LAGS + j)
+                case.word(f"channel {c} term {t} lag index {j}", value)
+        profile = [abs(i) + abs(q) for i, q in
+                   (model.channels[c].read_word(term * LAGS + j) for j in range(LAGS))]
         peak = max(range(LAGS), key=profile.__getitem__)
         if peak != lag_index:
             raise SystemExit(f"model peak of channel {c} at {peak}, not {lag_index}")
