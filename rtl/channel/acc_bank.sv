@@ -309,10 +309,21 @@ module acc_bank #(
     );
   end
 
+`ifndef SYNTHESIS
+  // Check only once the domain has taken its reset, since a divided clock can first run
+  // on the arbitrary state of power-up before its reset is registered
+  logic reset_taken = 1'b0;
+  always @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      reset_taken <= 1'b1;
+    end
+  end
+
   // A macro never reads and writes one address in the same cycle
   for (genvar m = 0; m < 3; m++) begin : g_check
-    assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1)
+    assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1 || !reset_taken)
       !(write_enable && read_enable[m] && write_address == read_address[m]));
   end
+`endif
 
 endmodule

@@ -94,8 +94,19 @@ module basis_delay #(
     assign taps[3*t+2] = ~tap_line[2];
   end
 
+`ifndef SYNTHESIS
+  // Check only once the domain has taken its reset, since a divided clock can first run
+  // on the arbitrary state of power-up before its reset is registered
+  logic reset_taken = 1'b0;
+  always @(posedge clk_smp) begin
+    if (!smp_rst_n) begin
+      reset_taken <= 1'b1;
+    end
+  end
+
   // The broadcast holds from its clk_smp launch to the capture edge, outside shift mode
-  assert property (@(posedge clk_core) disable iff (scan_mode)
+  assert property (@(posedge clk_core) disable iff (scan_mode || !reset_taken)
     !$past(scan_mode) && (phase == 2'd1) |-> $stable(basis_data) && $stable(basis_valid));
+`endif
 
 endmodule

@@ -94,11 +94,22 @@ module channel_clock_gen (
     .gated_clk   (clk_smp)
   );
 
+`ifndef SYNTHESIS
+  // Check only once a core edge has seen the reset, since the state before it is arbitrary
+  logic reset_taken = 1'b0;
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_taken <= 1'b1;
+    end
+  end
+
   // A reset outlasts the run of the gates, and div_sync keeps the phase outside reset
   // A reset shorter than the run restarts the top's counter while these gates still pass
   // edges, so the first div_sync after it may find the phase elsewhere.
-  assert property (@(posedge clk_core) disable iff (scan_mode) $rose(rst_core_n) |-> $past(reset_age[10]));
-  assert property (@(posedge clk_core) disable iff (scan_mode || !gates_open || !rst_core_n)
+  assert property (@(posedge clk_core) disable iff (scan_mode || !reset_taken)
+    $rose(rst_core_n) |-> $past(reset_age[10]));
+  assert property (@(posedge clk_core) disable iff (scan_mode || !gates_open || !rst_core_n || !reset_taken)
     div_sync |-> phase == 2'd3);
+`endif
 
 endmodule

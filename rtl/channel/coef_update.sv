@@ -335,10 +335,21 @@ module coef_update #(
 
   assign coef_busy = drain_active | pop | stage_valid;
 
+`ifndef SYNTHESIS
+  // Check only once the domain has taken its reset, since a divided clock can first run
+  // on the arbitrary state of power-up before its reset is registered
+  logic reset_taken = 1'b0;
+  always @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      reset_taken <= 1'b1;
+    end
+  end
+
   // The tap queue never overflows, and an update is ready at its switch
-  assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1)
+  assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1 || !reset_taken)
     ({1'b0, fill} + {2'b0, push_count}) <= 5'(DEPTH));
-  assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1)
+  assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1 || !reset_taken)
     (update_valid && slot_count == 6'd49 && phase == 2'd1) |-> done_count == 5'd24);
+`endif
 
 endmodule

@@ -163,7 +163,19 @@ module sign_corr_array #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only once the domain has taken its reset, since a divided clock can first run
+  // on the arbitrary state of power-up before its reset is registered
+  logic reset_taken = 1'b0;
+  always @(posedge clk_smp) begin
+    if (!smp_rst_n) begin
+      reset_taken <= 1'b1;
+    end
+  end
+
   // The sign copies hold from their clk_smp launch to the capture edge
-  assert property (@(posedge clk_core) (phase == 2'd1) |-> $stable(basis_sign_a) && $stable(basis_sign_b));
+  assert property (@(posedge clk_core) disable iff (!reset_taken)
+    (phase == 2'd1) |-> $stable(basis_sign_a) && $stable(basis_sign_b));
+`endif
 
 endmodule
