@@ -29,7 +29,7 @@ Findings
        that matches the clock gate.
      - Skew script on every cross-ratio flop pair, from the first clock tree
        on, at SS and FF.
-     - Run: skew within a channel +15.1/-16.7 ps at SS, passes (project's skew script on the routed channel and top).
+     - Run: skew within a channel +12.8/-16.7 ps at SS and +12.7/-13.8 ps at FF, passes (clock tree check on the channel of 89f5d85 and the top of 64b858c, ``doc/verification.rst``).
    * - R2
      - An ``s_axil_rdata`` register clocked at 540 ps arrives at
        540 x 1.05 + 97 + 40 = 704 ps, but 1418 - 710 - 43 = 665 ps is
@@ -42,7 +42,7 @@ Findings
        two groups.
      - Setup slack on the ``s_axil_*`` outputs at SS in sign-off, and the
        insertion script's figures for each register group.
-     - Run on the routed top: AXI4-Lite port registers at 434 to 441 ps, under 470 ps. Sign-off's setup on ``s_axil_*`` outputs is not yet run.
+     - Run: AXI4-Lite port registers at 436.2 to 452.7 ps at SS, under 470 ps (clock tree check on the top of 64b858c, ``doc/verification.rst``), and sign-off's slack check of that top meets setup on every ``s_axil_*`` path at SS (``runs/signoff_top.rst``).
    * - R3
      - The 268 RX ports were wired straight to channel pins, with no buffer
        at the top. RX input hold needs about 560 ps of padding for a 600 ps
@@ -50,12 +50,14 @@ Findings
        channel budgeted from its own pins pads only about 300 ps.
      - Medium
      - A 10 um strip below the channel row holds the port buffers and hold
-       cells. The channel's budgets are moved to its pins by the trunk's
-       240 ps (RX input minimum -90 ps there), and delay cells are allowed
-       for hold repair.
+       cells. The channel's budgets are moved to its pins by the
+       trunk at the corner where each bound binds (maxima by 225 ps at SS,
+       minima by 150 ps at FF), the RX maximum also counts the top's
+       ``clk_smp`` gate and port buffer, and hold repair uses SLVT delay
+       cells and buffers only.
      - The top's electrical check, and hold slack on ``rx_in_*`` at FF in
        flat timing across the hierarchy.
-     - Run: flat timing misses by 51 ps of setup on the RX inputs into the capture tap at SS, listed as open. The electrical check is not yet run at the top.
+     - Run: flat timing meets on the RX inputs in both modes at SS and FF (``doc/verification.rst``, layouts of 89f5d85 and 64b858c). The top's electrical check: see ``runs/signoff_top.rst``.
    * - R4
      - At an estimated 2.3 to 3.5 W/mm2 over the channels, point feeds on M9
        from bumps 40 um apart drop 2.3 to 3.8% in the top, over a 2% share.
@@ -118,7 +120,7 @@ Findings
        ``clk_core`` is stopped.
      - Divider phase simulation on the RTL and on the final netlist, ending
        shift with the counter at 3 and ``div_sync`` high.
-     - Run: divider phase simulation passes on the RTL and on both final netlists.
+     - Run: divider phase simulation passes on the RTL, on the top's RTL with the channel's netlist and on both final netlists (``doc/verification.rst``, layouts of 89f5d85 and 64b858c).
    * - R9
      - A read is accepted on a ``clk_half`` edge while the master holds
        RREADY low, and then ``rst_n`` asserts. RVALID clears, and a master
@@ -153,7 +155,7 @@ Findings
        registers where they can.
      - Shift-mode hold slack at SS and FF in sign-off, and the scan shift
        simulation through every chain on the final netlist.
-     - Run: scan shift simulation passes on all 40 chains. Shift-mode hold at FF misses by 39 ps on 33 RX-input ends in the channel, listed as open.
+     - Run: scan shift simulation passes on all 40 chains of the final netlists, and the channel's sign-off meets shift-mode hold at SS, TT and FF (``runs/signoff_channel.rst``). Sign-off's slack check of the top of 64b858c meets shift-mode hold at SS, TT and FF (``runs/signoff_top.rst``).
    * - R12
      - The RX decimator and TX source take their clock from ``clk_smp_out``,
        and ``rst_n`` asserts in mid-traffic. With both gates held open in

@@ -1,0 +1,77 @@
+Channel sign-off
+================
+
+The routed channel, built at commit 89f5d85, was judged with ``signoff run
+signoff/pimc_channel.toml -j 8 --record`` at commit 0bd2735, in 46
+minutes::
+
+  SIGNOFF PASS pimc_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The layout inputs did not change between the two commits. The RTL changed
+only in simulation-only assertion guards, and it synthesizes to the same
+netlist byte for byte. The same layout had passed at commit 82cc7a0 too,
+before the bench read every sum in the ``lags`` run.
+
+Earlier runs
+------------
+
+The first whole run, on the layout of commit 5be9dd8, failed four checks:
+
+==========  ==============================================================
+Check       Cause
+==========  ==============================================================
+gatesim     random ``rx_out_tdata`` before slot 0 and an uncleared
+            coefficient 95, from random starts
+ir          0.66% of drop at the accumulator macros, against 0.5%
+slack       a pending row for shift hold that the layout by then met
+sdc         the inner ports' budgets read as pin timing in shift mode
+==========  ==============================================================
+
+The RTL now holds ``rx_out_tdata`` at 0 until slot 0 with the other RX
+outputs and keeps the coefficient store's clear phase a cycle past its last
+word (commit 9659353). The channel's M5 straps stand 2.7 um apart instead of
+5.4, so that each macro's M4 bars meet three straps of each supply (commit
+89f5d85). The inner ports' budgets count from the mean arrival, which
+the configuration now states (commit f7a6be3).
+
+The second run, on the layout of 89f5d85, passed everything but the
+gate-level simulation from all ones, which stopped every run at its first
+core edge::
+
+  fail synth/test=workload: fails from ones: %Error: pimc_top.sv:481: Assertion failed in pimc_tb.dut
+
+The bench asserted ``rst_n`` 1 ns after time 0, so the first core edge came
+while the reset synchronizers still read released and the RX and TX ready
+outputs of the arbitrary start states differed. The bench now asserts it an
+eighth of a period after time 0 (commit 82cc7a0), and the third run passed.
+The fourth, at commit 0bd2735, repeated it with the top's fixes in the
+channel's assertions and the wider ``lags`` run.
+
+Figures
+-------
+
+======================================  ===================================
+Figure                                  Value
+======================================  ===================================
+setup slack, func SS                    +5.3 ps, ``rx_in_tdata[6]`` to the
+                                        capture tap
+hold slack, func FF                     +11.9 ps
+shift-mode hold                         met at SS, TT and FF
+utilization                             67.7%, 14,351 um2 of cells
+power, workload at TT                   60.8 mW (8.7 mW in the clock tree)
+static IR drop                          0.247% VDD, 0.234% VSS (at most 0.5)
+lines and branches covered              98.0% and 95.1%
+mutants caught                          28 of 30 over all, 16 of 20 in
+                                        control logic
+gate-level simulation                   18 of 18 runs, three random starts
+                                        and all ones
+DRC                                     47 of 234 windows, clean
+LVS                                     clean (metal and vias to the cells'
+                                        pins; the kit has no device deck)
+======================================  ===================================
+
+The DRC deck ran on a sample of windows, and markers in nine rules that
+stock blocks break too were not judged. The accumulator macros have typical
+views only, so paths through them, their power and the IR drop there are
+estimates. Six mutants survived, for which ``tb/README.rst`` shows why no
+port changes in zero-delay simulation.

@@ -1,0 +1,50 @@
+Top sign-off
+============
+
+The routed top of commit 64b858c, on the views and GDS of the channel built
+at commit 89f5d85, was judged with ``signoff run signoff/pimc_top.toml -j 8
+--record``. The layout did not change after that commit. Later commits
+changed the sign-off configuration, the bench, simulation-only assertions
+and comments in a flow script, and the channel's RTL still synthesizes to
+the same netlist byte for byte.
+
+First run
+---------
+
+The first whole run, at commit fae5384, was stopped after 54 minutes, once
+it had shown four failures; the checks after LVS had not run. Every other
+check up to then passed: size, design, equivalence, bench, placement,
+coverage, RTL, mutants, grid, electrical, parasitics, corners and LVS.
+
+============  =======================================================  ======================================
+Check         Report                                                   Fix
+============  =======================================================  ======================================
+structure     11 unread inputs not listed: ``s_axil_araddr[0]``,       listed under ``[[allow]]`` with their
+              ``s_axil_araddr[1]``, ``s_axil_awaddr[0]`` ...           reason (word-aligned registers, ignored
+                                                                       strobes, no field above bit 28)
+gatesim       0 of 18: ``channel_clock_gen.sv:100`` at time 0 on the   the channel's assertions wait until
+              synthesized netlist, ``coef_update.sv:339`` at 45 ns on  their domain has taken its reset, in
+              the final one, from every start                          simulation only (commit bb664ba)
+crossings     34 crossings with no entry: ``rst_n`` into the core      ``[[crossing]]`` entries in
+              reset synchronizer, ``scan_in`` into the channels'       functional mode: reset, and static for
+              chain heads                                              the scan data
+slack         nothing fails under the pending rows for shift hold at   rows removed
+              TT and FF
+============  =======================================================  ======================================
+
+The gate-level simulation runs the channels as their RTL inside the top's
+netlist. After power-up the channel's divided clocks first run after
+``rst_n`` rises, and on that first edge the half-rate reset register still
+holds its start value. From every start at least one channel drew 1
+there, so its assertions were armed on arbitrary state, although the domain's registers
+are reset on the following edges as the specification requires. The run
+at time 0 failed for the same reason on the core-clock assertions. The
+channel's own gate-level simulation runs its netlist, which has no
+assertions, and did not show it.
+
+Each fix was checked with ``signoff run --only`` on the same layout before
+the whole run was repeated::
+
+  PASS  gatesim      18 of 18 items passed, 534 s
+  PASS  structure    7 of 7 items passed, 104 s
+  PASS  crossings    4 of 4 items passed, 222 s
