@@ -7,3 +7,11 @@ channel_scan_chains,pimc_channel,6_final,1.1,0.0,-34.5,0,0,15141,d628d69
 top_flow_sdc_scan_controls,pimc_top,5_1_grt,-311.6,-857400.5,1.1,0,,,5ab355e with the working copy's flow constraints
 top_port_skew,pimc_top,6_final,5.4,0.0,11.2,0,0,107163,bb7b825 with the trial flow constraints
 top_first_layout,pimc_top,6_final,5.7,0.0,12.5,0,0,107313,f05885f
+hold_padding_and_rx_budgets,pimc_channel,6_final,15.8,0.0,11.7,0,0,,5be9dd8
+hold_padding_and_rx_budgets,pimc_channel,6_final,1.9,0.0,13.3,0,0,,f7a6be3
+hold_padding_and_rx_budgets,pimc_channel,6_final,1.2,0.0,12.4,0,0,15135,89f5d85
+hold_padding_and_rx_budgets,pimc_top,6_final,-2.8,,,0,0,,9acce97
+hold_padding_and_rx_budgets,pimc_top,6_final,-4.5,,,0,0,,af5833a
+hold_padding_and_rx_budgets,pimc_top,6_final,-5.6,-7.3,13.0,0,0,,89f5d85
+hold_padding_and_rx_budgets,pimc_top,6_final,2.6,0.0,13.0,0,0,107561,64b858c
+signoff_channel,pimc_channel,signoff,5.3,0.0,11.9,0,0,15135,0bd2735 on the layout of 89f5d85
