@@ -167,25 +167,33 @@ module pimc_tb;
     return $sformatf("I %08h Q %08h", value[31:0], value[63:32]);
   endfunction
 
-  // Core clock from +period_ns
+  // Core clock from +period_ns, stopped low around shift mode
+  bit core_stopped = 1'b0;
+  bit scan_stopped = 1'b0;
+  bit shift_active = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (clk_core || !core_stopped) begin
+        clk_core = ~clk_core;
+      end
     end
   end
 
-  // Scan clock, toggling with scan_mode low
+  // Scan clock, toggling with scan_mode low and stopped low while it changes
   initial begin
     forever begin
       #(SCAN_HALF_NS);
-      scan_clk = ~scan_clk;
+      if (scan_clk || !scan_stopped) begin
+        scan_clk = ~scan_clk;
+      end
     end
   end
 
   always @(posedge scan_clk) begin
-    if (scan_out !== '0) begin
+    if (!scan_mode && scan_out !== '0) begin
       fail($sformatf("scan_out %h with scan_mode low", scan_out));
     end
   end
@@ -677,25 +685,27 @@ module pimc_tb;
     logic [3:0] tx_valid;
     logic [127:0] rx_data;
     logic [3:0] rx_valid;
-    smp_edges++;
-    finish_cycle(smp_edges - 1);
-    #(DRIVE_NS);
-    start_cycle(smp_edges);
-    if (late_inputs && rst_n) begin
-      tx_data = tx_in_tdata;
-      tx_valid = tx_in_tvalid;
-      rx_data = rx_in_tdata;
-      rx_valid = rx_in_tvalid;
-      tx_in_tdata = ~tx_data;
-      tx_in_tvalid = ~tx_valid;
-      rx_in_tdata = ~rx_data;
-      rx_in_tvalid = ~rx_valid;
-      #(1.1 - DRIVE_NS);
-      tx_in_tdata = tx_data;
-      tx_in_tvalid = tx_valid;
-      #(0.6);
-      rx_in_tdata = rx_data;
-      rx_in_tvalid = rx_valid;
+    if (!shift_active) begin
+      smp_edges++;
+      finish_cycle(smp_edges - 1);
+      #(DRIVE_NS);
+      start_cycle(smp_edges);
+      if (late_inputs && rst_n) begin
+        tx_data = tx_in_tdata;
+        tx_valid = tx_in_tvalid;
+        rx_data = rx_in_tdata;
+        rx_valid = rx_in_tvalid;
+        tx_in_tdata = ~tx_data;
+        tx_in_tvalid = ~tx_valid;
+        rx_in_tdata = ~rx_data;
+        rx_in_tvalid = ~rx_valid;
+        #(1.1 - DRIVE_NS);
+        tx_in_tdata = tx_data;
+        tx_in_tvalid = tx_valid;
+        #(0.6);
+        rx_in_tdata = rx_data;
+        rx_in_tvalid = rx_valid;
+      end
     end
   end
 
@@ -793,54 +803,56 @@ module pimc_tb;
 
   // Protocol checks at every clk_half_out edge
   always @(posedge clk_half_out) begin
-    half_edges++;
-    if (!s_axil_aresetn || !rst_n) begin
-      reads_pending = 0;
-      aw_pending = 0;
-      w_pending = 0;
-      axi_quiet_edges++;
-      if (axi_quiet_edges >= 2 && (q_arready || q_awready || q_wready || q_rvalid || q_bvalid)) begin
-        fail($sformatf("AXI4-Lite handshake in reset: arready %0d awready %0d wready %0d rvalid %0d bvalid %0d",
-                       q_arready, q_awready, q_wready, q_rvalid, q_bvalid));
-      end
-    end else begin
-      axi_quiet_edges = 0;
-      if (reads_pending > 0 && q_arready) begin
-        fail("s_axil_arready high while a read response is pending");
-      end
-      if (aw_pending > 0 && w_pending > 0 && q_awready) begin
-        fail("s_axil_awready high while a write response is pending");
-      end
-      if (q_rvalid) begin
-        if (reads_pending == 0) begin
-          fail($sformatf("s_axil_rvalid with no read outstanding (rdata %h)", q_rdata));
-        end else if (s_axil_rready) begin
-          reads_pending--;
+    if (!shift_active) begin
+      half_edges++;
+      if (!s_axil_aresetn || !rst_n) begin
+        reads_pending = 0;
+        aw_pending = 0;
+        w_pending = 0;
+        axi_quiet_edges++;
+        if (axi_quiet_edges >= 2 && (q_arready || q_awready || q_wready || q_rvalid || q_bvalid)) begin
+          fail($sformatf("AXI4-Lite handshake in reset: arready %0d awready %0d wready %0d rvalid %0d bvalid %0d",
+                         q_arready, q_awready, q_wready, q_rvalid, q_bvalid));
         end
-      end
-      if (q_bvalid) begin
-        if (aw_pending == 0 || w_pending == 0) begin
-          fail("s_axil_bvalid with no write outstanding");
-        end else if (s_axil_bready) begin
-          aw_pending--;
-          w_pending--;
+      end else begin
+        axi_quiet_edges = 0;
+        if (reads_pending > 0 && q_arready) begin
+          fail("s_axil_arready high while a read response is pending");
         end
-      end
-      if (s_axil_arvalid && q_arready) begin
-        reads_pending++;
-      end
-      if (axi_log && (q_rvalid || q_bvalid || (s_axil_arvalid && q_arready)
-                      || (s_axil_awvalid && q_awready) || (s_axil_wvalid && q_wready))) begin
-        note($sformatf("AXI edge %0d: AR %0d:%h R %0d/%0d %h AW %0d:%h W %0d:%h B %0d/%0d %0d",
-                       half_edges, s_axil_arvalid && q_arready, s_axil_araddr, q_rvalid,
-                       s_axil_rready, q_rdata, s_axil_awvalid && q_awready, s_axil_awaddr,
-                       s_axil_wvalid && q_wready, s_axil_wdata, q_bvalid, s_axil_bready, q_bresp));
-      end
-      if (s_axil_awvalid && q_awready) begin
-        aw_pending++;
-      end
-      if (s_axil_wvalid && q_wready) begin
-        w_pending++;
+        if (aw_pending > 0 && w_pending > 0 && q_awready) begin
+          fail("s_axil_awready high while a write response is pending");
+        end
+        if (q_rvalid) begin
+          if (reads_pending == 0) begin
+            fail($sformatf("s_axil_rvalid with no read outstanding (rdata %h)", q_rdata));
+          end else if (s_axil_rready) begin
+            reads_pending--;
+          end
+        end
+        if (q_bvalid) begin
+          if (aw_pending == 0 || w_pending == 0) begin
+            fail("s_axil_bvalid with no write outstanding");
+          end else if (s_axil_bready) begin
+            aw_pending--;
+            w_pending--;
+          end
+        end
+        if (s_axil_arvalid && q_arready) begin
+          reads_pending++;
+        end
+        if (axi_log && (q_rvalid || q_bvalid || (s_axil_arvalid && q_arready)
+                        || (s_axil_awvalid && q_awready) || (s_axil_wvalid && q_wready))) begin
+          note($sformatf("AXI edge %0d: AR %0d:%h R %0d/%0d %h AW %0d:%h W %0d:%h B %0d/%0d %0d",
+                         half_edges, s_axil_arvalid && q_arready, s_axil_araddr, q_rvalid,
+                         s_axil_rready, q_rdata, s_axil_awvalid && q_awready, s_axil_awaddr,
+                         s_axil_wvalid && q_wready, s_axil_wdata, q_bvalid, s_axil_bready, q_bresp));
+        end
+        if (s_axil_awvalid && q_awready) begin
+          aw_pending++;
+        end
+        if (s_axil_wvalid && q_wready) begin
+          w_pending++;
+        end
       end
     end
   end
@@ -2182,6 +2194,47 @@ module pimc_tb;
     report_stream(1'b0);
   endtask
 
+  // Shift mode entry and exit, in the order of the integration notes
+  // The forwarded clocks must carry scan_clk. Every register then runs on scan_clk, so this
+  // ends the run, and clk_core is stopped just after a clk_smp_out edge, where every phase
+  // counter holds 0.
+  task automatic shift_mode_clocks(int periods);
+    int half_high = 0;
+    int smp_high = 0;
+    int half_low = 0;
+    int smp_low = 0;
+    note("shift mode: forwarded clocks on scan_clk");
+    @(posedge clk_smp_out);
+    shift_active = 1'b1;
+    core_stopped = 1'b1;
+    scan_stopped = 1'b1;
+    #(2.0 * SCAN_HALF_NS + period_ns);
+    scan_mode = 1'b1;
+    #(SCAN_HALF_NS);
+    scan_stopped = 1'b0;
+    repeat (periods) begin
+      @(posedge scan_clk);
+      #(0.3);
+      half_high += clk_half_out;
+      smp_high += clk_smp_out;
+      @(negedge scan_clk);
+      #(0.3);
+      half_low += !clk_half_out;
+      smp_low += !clk_smp_out;
+    end
+    scan_stopped = 1'b1;
+    #(2.0 * SCAN_HALF_NS);
+    scan_mode = 1'b0;
+    if (half_high != periods || half_low != periods) begin
+      fail($sformatf("clk_half_out in shift mode high in %0d and low in %0d of %0d scan_clk phases each",
+                     half_high, half_low, periods));
+    end
+    if (smp_high != periods || smp_low != periods) begin
+      fail($sformatf("clk_smp_out in shift mode high in %0d and low in %0d of %0d scan_clk phases each",
+                     smp_high, smp_low, periods));
+    end
+  endtask
+
   // A write and a read offered in the same cycle; when both are accepted
   // at one edge the read returns the old value
   task automatic same_cycle_access(logic [15:0] write_address, logic [31:0] write_data,
@@ -2255,6 +2308,9 @@ module pimc_tb;
     endcase
     report_clocks();
     note($sformatf("done in slot %0d, %0d core cycles", slot, core_edges));
+    if (test_name == "registers") begin
+      shift_mode_clocks(4);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
