@@ -68,7 +68,7 @@ Findings
      - Static IR drop in sign-off at both levels with the workload's power,
        and a first estimate from the first channel's workload power before
        the outline is frozen.
-     - Not yet run. Needs the workload's power and sign-off's IR check at both levels.
+     - Run: the channel's IR drop at its M5 pins is 0.25% (VDD) and 0.23% (VSS) with the workload's power, after its M5 straps were set 2.7 um apart (0.66% before; ``runs/signoff_channel.rst``). The top's IR check at the bump sites had not ended in its last run (``runs/signoff_top.rst``).
    * - R5
      - An update from running sums, ``w(k+1) = w(k) + mu A(k)`` with
        ``A(k) = A(k-1) + c(k)``, gives the error
@@ -143,7 +143,7 @@ Findings
        ``clk_smp_out``), with generated clocks on the output ports.
      - Sign-off's clock and constraint checks on the forwarded clocks, and
        flat timing of the forwarded edges.
-     - Run: the forwarded clocks are generated clocks on the ports, and early sign-off passes. Flat timing of the forwarded edges is not yet reported on its own.
+     - Run: the forwarded clocks are generated clocks on the ports, and sign-off's slack check of the routed top passes in both modes at all corners (``runs/signoff_top.rst``). Flat timing of the forwarded edges is not yet reported on its own, and the top's clock check had not ended in its last run.
    * - R11
      - A chain hop from a ``clk_core`` flop at 480 ps to a ``clk_half`` flop
        at 540 ps has -20 to -55 ps of hold slack in shift at SS with 5% OCV.

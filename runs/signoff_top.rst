@@ -48,3 +48,26 @@ the whole run was repeated::
   PASS  gatesim      18 of 18 items passed, 534 s
   PASS  structure    7 of 7 items passed, 104 s
   PASS  crossings    4 of 4 items passed, 222 s
+
+Second run
+----------
+
+The second whole run, at commit 16c1ab8 with ``-j 12``, passed every check
+up to DRC, among them gate-level simulation (18 of 18), crossings, power,
+LVS, electrical and slack (48 of 48, setup at SS and hold at TT and FF in
+both modes). DRC failed on two rules of the top's power grid::
+
+  fail rule/M6.W.2: 834 of 'Max. vertical width of M6 : 640nm' at (438.97, 213.08) in pimc_top ...
+  fail rule/V6.S.1-2-3: 53579 of 'Min. spacing between V6 : 45nm' at (444.34, 213.28) in pimc_top ...
+
+The top's grid joins its M5 straps straight to the 1.6 um M8 straps, so the
+stacked vias between them land on M6 pads as wide as the M8 strap and carry
+via arrays 34 nm apart. The grid needs M6 and M7 straps of its own between
+M5 and M8, with a cut pitch of at least 0.078 um on the M6 to M7 vias, and
+the top must then be rebuilt from its floorplan. Both rules are listed in
+``signoff/pending``. The deck ran on 342 of the die's 1,710 windows.
+
+When this record was written, 82 minutes into the run, the checks of
+macros, grid, routing, IR drop, clocks, constraints, exceptions and levels
+had not yet ended, so their outcome at the top is not recorded here. The IR
+analysis at the 1,701 bump feed points was still solving.
