@@ -143,7 +143,7 @@ Findings
        ``clk_smp_out``), with generated clocks on the output ports.
      - Sign-off's clock and constraint checks on the forwarded clocks, and
        flat timing of the forwarded edges.
-     - Run: the forwarded clocks are generated clocks on the ports, and sign-off's slack check of the routed top passes in both modes at all corners (``runs/signoff_top.rst``). Flat timing of the forwarded edges is not yet reported on its own, and the top's clock check had not ended in its last run.
+     - Run: the forwarded clocks are generated clocks on the ports, and sign-off's slack check of the routed top passes in both modes at all corners (``runs/signoff_top.rst``). Sign-off's clock check of the top passes too. Flat timing of the forwarded edges is not yet reported on its own.
    * - R11
      - A chain hop from a ``clk_core`` flop at 480 ps to a ``clk_half`` flop
        at 540 ps has -20 to -55 ps of hold slack in shift at SS with 5% OCV.

@@ -67,7 +67,9 @@ M5 and M8, with a cut pitch of at least 0.078 um on the M6 to M7 vias, and
 the top must then be rebuilt from its floorplan. Both rules are listed in
 ``signoff/pending``. The deck ran on 342 of the die's 1,710 windows.
 
-When this record was written, 82 minutes into the run, the checks of
-macros, grid, routing, IR drop, clocks, constraints, exceptions and levels
-had not yet ended, so their outcome at the top is not recorded here. The IR
-analysis at the 1,701 bump feed points was still solving.
+Later in the same run the clock (13 of 13), constraint (21 of 21),
+constrained-path, exception and grid checks passed as well. When this
+record was written, 92 minutes into the run, the checks of macros, routing,
+IR drop and levels had not yet ended, so their outcome at the top is not
+recorded here. The IR analysis at the 1,701 bump feed points was still
+solving.
