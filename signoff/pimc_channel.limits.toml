@@ -41,3 +41,8 @@ uncertainty_ns = [0.008, 0.150]
 # Estimated macro power for the IR analysis
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
+
+# Outline at RTL freeze: the frozen RTL's cells at 62% utilization, 128.304 x 179.280 um
+[[goal]]
+figure = "die_area_um2"
+max = 23003

@@ -94,3 +94,9 @@ min = 100
 [[goal]]
 figure = "bench_max_rx_latency_smp"
 max = 6
+
+# Outline at RTL freeze: four channel outlines in a row, the plain channels,
+# the south strip and the north band, 565.056 x 291.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 164771
