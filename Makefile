@@ -17,6 +17,19 @@ TOP = $(BUILD)/pimc_top
 CHANNEL_VIEWS = $(CHANNEL)/views
 export FLOW_CHANNEL_VIEWS = $(CHANNEL_VIEWS)
 
+# Sources count by their content, not their dates: a rule depends on a stamp of
+# each source file, which is rewritten only when the file's checksum changes, so
+# that a fresh checkout of unchanged files redoes no stage
+STAMPS = $(BUILD)/.stamps
+src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D); md5sum $< > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(STAMPS)/%.md5
+.PHONY: FORCE
+FORCE:
+
 # Sources
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
 CHANNEL_RTL = $(sort $(wildcard rtl/channel/*.sv))
@@ -61,7 +74,7 @@ finish-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
 # Synthesis
-$(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.flow.sdc constraints/%.func.sdc $$(RTL_$$*)
+$(BUILD)/%/1_synth.v: $(call src,tools/synth.tcl) $$(call src,constraints/$$*.flow.sdc constraints/$$*.func.sdc $$(RTL_$$*))
 	@mkdir -p $(@D)
 	env SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL_$*)" SYNTH_BLACKBOX="$(BLACKBOX_$*)" \
 	  SYNTH_LIBS="$(CELL_LIBS_SS) $(foreach macro,$(MACROS_$*),$(LIBRARY_DIR)/$(macro).lib)" \
@@ -70,33 +83,33 @@ $(BUILD)/%/1_synth.v: tools/synth.tcl constraints/%.flow.sdc constraints/%.func.
 	$(SYNTH_LOG_CHECK) $(@D)/1_synth.log
 
 # Layout stages, each saving its database
-FLOW_COMMON = flow/common/setup.tcl flow/$$*/setup.tcl constraints/$$*.flow.sdc constraints/$$*.func.sdc
+FLOW_COMMON = $(call src,flow/common/setup.tcl) $$(call src,flow/$$*/setup.tcl constraints/$$*.flow.sdc constraints/$$*.func.sdc)
 VIEWS_pimc_top = $(CHANNEL_VIEWS)/pimc_channel.lef $(CHANNEL_VIEWS)/pimc_channel_SS.lib $(CHANNEL)/reports/6_final_clocks.txt
 
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/common/floorplan.tcl flow/common/scan.tcl \
-    flow/$$*/floorplan.tcl $(FLOW_COMMON) $$(VIEWS_$$*)
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(call src,flow/common/floorplan.tcl flow/common/scan.tcl) \
+    $$(call src,flow/$$*/floorplan.tcl) $(FLOW_COMMON) $$(VIEWS_$$*)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/common/place.tcl flow/common/stitch.tcl flow/common/report.tcl \
-    $(FLOW_COMMON)
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb \
+    $(call src,flow/common/place.tcl flow/common/stitch.tcl flow/common/report.tcl) $(FLOW_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/place.tcl 2>&1 | tee $(@D)/3_place.log
 
 # Clock tree, routing, a timing ECO on the routed database, and fill
-STAGE_COMMON = flow/common/corners.tcl flow/common/report.tcl $(FLOW_COMMON)
+STAGE_COMMON = $(call src,flow/common/corners.tcl flow/common/report.tcl) $(FLOW_COMMON)
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/common/cts.tcl flow/$$*/clock.tcl $(STAGE_COMMON)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(call src,flow/common/cts.tcl) $$(call src,flow/$$*/clock.tcl) $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/cts.tcl 2>&1 | tee $(@D)/4_cts.log
 
-$(BUILD)/%/5_2_route.odb: $(BUILD)/%/4_cts.odb flow/common/route.tcl $(STAGE_COMMON)
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/4_cts.odb $(call src,flow/common/route.tcl) $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/route.tcl 2>&1 | tee $(@D)/5_route.log
 
-$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb flow/$$*/eco.tcl $(STAGE_COMMON)
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $$(call src,flow/$$*/eco.tcl) $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/$*/eco.tcl 2>&1 | tee $(@D)/5_3_eco.log
 
 # The top's ECO also takes back hold pads that setup needs
-$(TOP)/5_3_eco.odb: flow/common/trim_hold.tcl
+$(TOP)/5_3_eco.odb: $(call src,flow/common/trim_hold.tcl)
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb flow/common/finish.tcl $(STAGE_COMMON)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(call src,flow/common/finish.tcl) $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/finish.tcl 2>&1 | tee $(@D)/6_finish.log
 
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef $(BUILD)/%/reports/6_final_clocks.txt: $(BUILD)/%/6_final.odb ;
@@ -113,7 +126,7 @@ MERGE_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavou
 BLOCK_LEFS_pimc_top = $(CHANNEL_VIEWS)/pimc_channel.lef
 BLOCK_GDS_pimc_top = $(CHANNEL)/6_final.gds
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/merge_gds.py $$(BLOCK_GDS_$$*)
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(call src,flow/common/merge_gds.py) $$(BLOCK_GDS_$$*)
 	$(KLAYOUT) -zz -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd gds_file=$@ \
 	  -rd lef_files="$(MERGE_LEFS) $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS_$*)" \
 	  -rd gds_files="$(MERGE_GDS) $(BLOCK_GDS_$*)" -rd allow_empty='fake.*' -r flow/common/merge_gds.py 2>&1 | tee $(@D)/6_gds.log
@@ -121,8 +134,8 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/merge_gds.py $$(BLOCK
 # Channel views for the top from the routed channel, one corner a session; the slow one also writes the abstract
 views-channel: $(foreach corner,SS TT FF,$(CHANNEL_VIEWS)/pimc_channel_$(corner).lib)
 
-$(CHANNEL_VIEWS)/pimc_channel_%.lib: $(CHANNEL)/6_final.odb flow/common/views.tcl flow/common/corners.tcl \
-    flow/common/setup.tcl flow/pimc_channel/setup.tcl constraints/pimc_channel.func.sdc
+$(CHANNEL_VIEWS)/pimc_channel_%.lib: $(CHANNEL)/6_final.odb $(call src,flow/common/views.tcl flow/common/corners.tcl \
+    flow/common/setup.tcl flow/pimc_channel/setup.tcl constraints/pimc_channel.func.sdc)
 	@mkdir -p $(@D)
 	env FLOW_LEVEL=pimc_channel FLOW_RESULTS=$(CHANNEL) FLOW_VIEW_CORNER=$* $(PNR) flow/common/views.tcl 2>&1 \
 	  | tee $(CHANNEL)/7_views_$*.log
@@ -147,7 +160,7 @@ SCAN_SIM = $(BUILD)/scan_sim
 SCAN_SIM_STAGE_pimc_channel = 6_final
 SCAN_SIM_STAGE_pimc_top = $(if $(wildcard $(TOP)/6_final.odb),6_final,3_place)
 
-$(SCAN_SIM)/%/netlist.v: $(BUILD)/%/$$(SCAN_SIM_STAGE_$$*).odb scripts/write_netlist.tcl
+$(SCAN_SIM)/%/netlist.v: $(BUILD)/%/$$(SCAN_SIM_STAGE_$$*).odb $(call src,scripts/write_netlist.tcl)
 	@mkdir -p $(@D)
 	env NETLIST_DB=$< NETLIST_OUT=$@ NETLIST_REMOVE_PORTS= $(PNR) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { cat $(@D)/netlist.log; exit 1; }
