@@ -97,7 +97,7 @@ Channel port budgets
 
 The RX ports of the top reach the channel pins through port buffers only, so
 the channel takes the top's budgets moved to its pin. The top's RX budgets
-count from its ``clk_smp`` gate, about 180 ps after its ``clk_core`` port at
+count from its ``clk_smp`` gate, about 185 ps after its ``clk_core`` port at
 SS and 100 ps at FF, where the generated clock starts. An input then passes a
 port buffer of up to 50 ps at SS, and the trunk delivers the channel's clock
 to its pin 215 to 240 ps after the port at SS and 140 to 150 ps at FF. Each
@@ -231,7 +231,7 @@ Layout flow
 The flow's file keeps the functional budgets and adds the shift budgets that
 ask more. In the channel, ``scan_clk`` arrives on the ``clk_core`` pin and
 reaches the same registers through the same gates, so the shift minimum of
--240 ps on ``scan_in``, ``rx_in_tdata`` and ``rx_in_tvalid`` is timed from a
+-150 ps on ``scan_in``, ``rx_in_tdata`` and ``rx_in_tvalid`` is timed from a
 ``clk_core`` edge at the pin. That is the check that shift mode makes. The
 chain hops themselves are register to register paths on the functional
 clocks, whose hold check is the same as in shift mode, and with ``scan_en``

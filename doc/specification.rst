@@ -248,7 +248,7 @@ four channels. The channels are loaded one after another, so each switches in
 its new set at its own address-23 write, up to about 40 slots apart.
 
 After ``rst_n`` the refinement unit clears the coefficient store, which takes
-96 ``clk_half`` cycles. Meanwhile ``STATUS`` shows the load as busy, and
+97 ``clk_half`` cycles. Meanwhile ``STATUS`` shows the load as busy, and
 commands and coefficient-store accesses are refused.
 
 Clocking
@@ -330,9 +330,8 @@ After ``rst_n``, ``tx_in_tready`` and all four ``rx_in_tready`` rise
 together, in the first ``clk_smp`` cycle in which the top and every channel
 are out of reset. That cycle is slot 0. It begins at the tenth rising edge of
 ``clk_smp_out`` after ``rst_n`` rises, which is the 42nd ``clk_core`` edge.
-While ``rst_n`` is low, ``rx_out_tdata`` is undefined. From the first
-``clk_smp_out`` edge after ``rst_n`` rises it is 0 whenever
-``rx_out_tvalid`` is low. The top holds its own ``clk_smp``
+While ``rst_n`` is low, ``rx_out_tdata`` is 0. After ``rst_n`` rises it is
+0 whenever ``rx_out_tvalid`` is low. The top holds its own ``clk_smp``
 domain in reset until then, because its sequence and the channels' are both
 fixed, and holds ``rx_out_tdata`` at 0 with it. From power-up the dividers'
 state is unknown, so a channel's divided registers may take their reset only
