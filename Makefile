@@ -20,7 +20,7 @@ export FLOW_CHANNEL_VIEWS = $(CHANNEL_VIEWS)
 # Sources count by their content, not their dates: a rule depends on a stamp of
 # each source file, which is rewritten only when the file's checksum changes, so
 # that a fresh checkout of unchanged files redoes no stage
-STAMPS = $(BUILD)/.stamps
+STAMPS ?= $(BUILD)/.stamps
 src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 
 $(STAMPS)/%.md5: % FORCE
@@ -93,6 +93,9 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(call src,flow/common/floorpla
 $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb \
     $(call src,flow/common/place.tcl flow/common/stitch.tcl flow/common/report.tcl) $(FLOW_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/place.tcl 2>&1 | tee $(@D)/3_place.log
+
+# The top's floorplan also builds its supply grid
+$(TOP)/2_floorplan.odb: $(call src,flow/pimc_top/grid.tcl)
 
 # Clock tree, routing, a timing ECO on the routed database, and fill
 STAGE_COMMON = $(call src,flow/common/corners.tcl flow/common/report.tcl) $(FLOW_COMMON)

@@ -6,6 +6,12 @@ read_db $results/2_floorplan.odb
 read_sdc constraints/$level.flow.sdc
 source $platform/setRC.tcl
 
+# Time placement with the level's planned clock insertion, where it has one,
+# so that repair and the placed figures see the clock that the tree will build
+if {[llength [info procs place_clock_latency]]} {
+  place_clock_latency
+}
+
 # Buffer every port
 buffer_ports
 

@@ -70,27 +70,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build rails, M5 straps in the band and strips, and the M8 and M9 mesh over the whole block
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# Join each channel's M5 straps to the M8 mesh through via stacks
-define_pdn_grid -name channels -macro -cells pimc_channel -voltage_domains CORE
-add_pdn_connect -grid channels -layers {M5 M8}
-
-# Join the SRAMs' M4 supply bars to the straps above them
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64} \
-  -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid srams -layers {M4 M5}
-pdngen
+# Build the supply grid
+source flow/pimc_top/grid.tcl
 
 # Place clk_core at the middle of the north edge
 place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary

@@ -52,6 +52,34 @@ set gate_insertion 120.0
 set port_insertion 485.0
 set register_lead 55.0
 
+# Planned insertion from the clock port to each channel's clock pin: the port
+# to the root mux and the root to the pins over the trunk
+set trunk_insertion 240.0
+
+# Ideal clocks at placement, each clock pin at its planned insertion and the
+# ports' edges untouched: at a channel's clock pin the trunk's and the
+# channel's own, since the timer takes a block's pin latency as its
+# registers' and subtracts the view's clock tree path; the clock gates' and the AXI4-Lite
+# port registers' own targets, the latter with every clk_half register that
+# drives an AXI4-Lite output; and the other registers behind the channels by
+# the lead
+proc place_clock_latency {} {
+  set registers [expr {$::trunk_insertion + $::channel_insertion - $::register_lead}]
+  set_clock_latency $registers [all_registers -clock_pins]
+  set_clock_latency [expr {$::trunk_insertion + $::channel_insertion}] [get_pins u_ch*/clk_core]
+  set_clock_latency $::gate_insertion [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+  set port_pins [get_pins -hierarchical u_axil_port.*/CLK]
+  foreach start [get_fanin -to [get_ports -filter "direction == output" s_axil_*] -startpoints_only] {
+    set clock_pin [get_pins -quiet [get_name [get_property $start instance]]/CLK]
+    if {[llength $clock_pin]} {
+      lappend port_pins $clock_pin
+    }
+  }
+  set_clock_latency $::port_insertion $port_pins
+  puts [format "Placement clock latency: registers %.1f ps, channel registers %.1f ps, gates %.1f ps, AXI4-Lite port %.1f ps (%d pins)" \
+    $registers [expr {$::trunk_insertion + $::channel_insertion}] $::gate_insertion $::port_insertion [llength $port_pins]]
+}
+
 # Signal routing layers
 set signal_layers M2-M7
 
