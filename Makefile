@@ -357,3 +357,4 @@ signoff: all views-channel
 	signoff run signoff/pimc_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks scan-sim-channel scan-sim-top || status=1; \
 	exit $$status
+include handoff.mk
