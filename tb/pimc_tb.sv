@@ -19,6 +19,8 @@ module pimc_tb;
   localparam int COEF_WORD = 192;
   localparam int CAPTURE_SAMPLES = 512;
   localparam int REFINE_WORDS = 768;
+  localparam int SWITCH_STOP_SLOT = 40;
+  localparam int SWITCH_SLOT_COUNT = 49;
 
   // Register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -1333,6 +1335,7 @@ module pimc_tb;
     ch_stat_expect(9, "final");
     in_force_expect_all(0, "final");
     report_stream(1'b0);
+    shift_mode_switch();
   endtask
 
   // Single-lag paths read back through the SUMS window
@@ -2232,6 +2235,55 @@ module pimc_tb;
     if (smp_high != periods || smp_low != periods) begin
       fail($sformatf("clk_smp_out in shift mode high in %0d and low in %0d of %0d scan_clk phases each",
                      smp_high, smp_low, periods));
+    end
+  endtask
+
+  // Shift mode with a tracking update pending
+  // Every register runs on scan_clk in shift mode, so every pending word takes the staged word,
+  // the last of the update, at each scan_clk edge, and the slot counter runs on while the phase
+  // holds 1. The scan_clk edge after the one at slot count 49 then switches the pending set in,
+  // and shift mode is left there, so every coefficient in force must equal the last pending word.
+  // A gate that stays closed in shift mode leaves its word's own update in force instead.
+  task automatic shift_mode_switch();
+    int window;
+    int periods;
+    logic [63:0] last;
+    window = slot / 64 + 1;
+    note($sformatf("shift mode: window %0d tracked, its update pending in window %0d",
+                   window + 1, window + 2));
+    ctrl_in_window(window, prm(4));
+    ctrl_in_window(window + 2, prm(8));
+    wait_slot(64 * (window + 2) + SWITCH_STOP_SLOT);
+    @(posedge clk_smp_out);
+    @(posedge clk_core);
+    periods = SWITCH_SLOT_COUNT + 2 - (slot % 64);
+    shift_active = 1'b1;
+    core_stopped = 1'b1;
+    scan_stopped = 1'b1;
+    #(2.0 * SCAN_HALF_NS + period_ns);
+    scan_mode = 1'b1;
+    #(SCAN_HALF_NS);
+    scan_stopped = 1'b0;
+    repeat (periods) @(posedge scan_clk);
+    scan_stopped = 1'b1;
+    #(2.0 * SCAN_HALF_NS);
+    scan_mode = 1'b0;
+    #(SCAN_HALF_NS);
+    smp_pulses = smp_rises;
+    half_pulses = half_rises;
+    core_stopped = 1'b0;
+    note($sformatf("shift mode left after %0d scan_clk periods", periods));
+
+    // Compare every coefficient in force with the last
+    for (int c = 0; c < 4; c++) begin
+      read_pair(sums_address(c, COEF_WORD + TAPS - 1), last);
+      if (last == '0) begin
+        fail($sformatf("channel %0d: no update switched in during shift mode", c));
+      end
+      for (int i = 0; i < TAPS - 1; i++) begin
+        pair_expect(sums_address(c, COEF_WORD + i), last,
+                    $sformatf("after shift mode, channel %0d tap %0d", c, i));
+      end
     end
   endtask
 
