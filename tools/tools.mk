@@ -11,3 +11,6 @@ SYNTH_LOG_CHECK = ! grep -H '\[SDC-002\]'
 
 # Place and route: laypnr runs a flow script and exits, 1 on an error
 PNR = laypnr -exit
+
+# Settings that the own timing checks read before their libraries
+export CHECK_TIMER_SETTINGS = tools/timer_settings.tcl

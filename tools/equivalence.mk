@@ -7,14 +7,14 @@ EQCHECK_DESIGN_pimc_channel = designs/pimc_channel.json
 # The flow's synthesis again, writing the inner stages that serve as hints
 EQCHECK_SYNTH = env SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/eqcheck_stages.tcl
 
-.PHONY: eqcheck eqcheck-channel eqcheck-top
+.PHONY: equivalence equivalence-channel equivalence-top
 
-eqcheck: eqcheck-channel eqcheck-top
+equivalence: equivalence-channel equivalence-top
 
-eqcheck-channel: $(CHANNEL)/6_final.odb
+equivalence-channel: $(CHANNEL)/6_final.odb
 	$(call eqcheck_level,pimc_channel,$<)
 
-eqcheck-top: $(TOP)/6_final.odb
+equivalence-top: $(TOP)/6_final.odb
 	$(call eqcheck_level,pimc_top,$<)
 
 # Level, database of the last stage. eqcheck refuses links and inputs beside its job, so
