@@ -49,6 +49,10 @@ proc require {path what} {
   return $path
 }
 
+# Apply the timer's own settings
+set timer_settings [expr {[info exists ::env(CHECK_TIMER_SETTINGS)] ? $::env(CHECK_TIMER_SETTINGS) : ""}]
+source [require $timer_settings "timer settings"]
+
 # Read the corner's cells, one file of each group, since the fast RVT simple
 # cells stand under two names, and the macros' typical views
 set libraries $::env(PLATFORM_DIR)/lib/NLDM
