@@ -44,7 +44,8 @@ Target                Script                    Measures                        
 ====================  ========================  ========================================  ============================================
 
 ``make own-checks`` runs them all. The timing scripts share
-``scripts/read_timing.tcl``, and the simulations ``scripts/run_sim.py``.
+``scripts/read_timing.tcl``, and the simulations ``scripts/run_sim.py`` and
+the top's instance in ``scripts/top_bench.svh``.
 
 Clock skew and insertion delay
 ------------------------------

@@ -3,60 +3,15 @@
 
 module divider_phase_tb;
 
-  localparam real HalfPeriod = 0.3546;
   localparam real ScanHalfPeriod = 2.5;
   localparam int ResetCycles = 64;
   localparam int StartLimit = 80;
   localparam int WindowCycles = 96;
   localparam int ShiftCycles = 40;
 
-  logic        clk_core = 1'b0;
-  logic        run_core = 1'b1;
-  logic        scan_clk = 1'b0;
-  logic        scan_mode = 1'b0;
-  logic        scan_en = 1'b0;
-  logic        rst_n = 1'b0;
-  wire         clk_half_out;
-  wire         clk_smp_out;
-  wire  [39:0] scan_out;
+`include "top_bench.svh"
 
-  pimc_top dut (
-    .clk_core       (clk_core),
-    .rst_n          (rst_n),
-    .tx_in_tdata    (128'd0),
-    .tx_in_tvalid   (4'd0),
-    .tx_in_tready   (),
-    .rx_in_tdata    (128'd0),
-    .rx_in_tvalid   (4'd0),
-    .rx_in_tready   (),
-    .rx_out_tdata   (),
-    .rx_out_tvalid  (),
-    .s_axil_aresetn (rst_n),
-    .s_axil_awaddr  (16'd0),
-    .s_axil_awvalid (1'b0),
-    .s_axil_awready (),
-    .s_axil_wdata   (32'd0),
-    .s_axil_wstrb   (4'd0),
-    .s_axil_wvalid  (1'b0),
-    .s_axil_wready  (),
-    .s_axil_bresp   (),
-    .s_axil_bvalid  (),
-    .s_axil_bready  (1'b1),
-    .s_axil_araddr  (16'd0),
-    .s_axil_arvalid (1'b0),
-    .s_axil_arready (),
-    .s_axil_rdata   (),
-    .s_axil_rresp   (),
-    .s_axil_rvalid  (),
-    .s_axil_rready  (1'b1),
-    .clk_half_out   (clk_half_out),
-    .clk_smp_out    (clk_smp_out),
-    .scan_clk       (scan_clk),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
-    .scan_in        (40'd0),
-    .scan_out       (scan_out)
-  );
+  logic run_core = 1'b1;
 
   // Run clk_core, and let it stop only low
   initial begin
@@ -169,7 +124,9 @@ module divider_phase_tb;
     int stopped_at;
     $display("Reset for %0d core cycles", ResetCycles);
     repeat (ResetCycles) @(posedge clk_core);
-    #0.1 rst_n = 1'b1;
+    #0.1;
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
     checking = 1'b1;
     $display("Reset released at %0.3f ns, core cycle %0d", $realtime, cycle);
 

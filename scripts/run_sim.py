@@ -63,6 +63,9 @@ arguments = parser.parse_args()
 simulator = os.environ.get("SIM_RUN", "")
 if not simulator:
     sys.exit("FAIL no simulator: SIM_RUN is empty")
+assertion_failure = os.environ.get("SIM_ASSERTION_FAILURE", "")
+if not assertion_failure:
+    sys.exit("FAIL no assertion message pattern: SIM_ASSERTION_FAILURE is empty")
 os.makedirs(arguments.work, exist_ok=True)
 print(f"Simulating {arguments.bench} on the {arguments.view} view in {arguments.work}")
 for source in arguments.sources:
@@ -114,7 +117,7 @@ print(f"The simulator ended with {process.returncode} after {time.time() - start
 failures = {}
 with open(log_path) as log:
     for line in log:
-        match = re.search(r"ERROR: (\S+): \[\w*Assert\w*\]", line)
+        match = re.search(assertion_failure, line)
         if match:
             failures[match.group(1)] = failures.get(match.group(1), 0) + 1
 for place, count in sorted(failures.items()):
