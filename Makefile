@@ -18,17 +18,20 @@ CHANNEL_VIEWS = $(CHANNEL)/views
 export FLOW_CHANNEL_VIEWS = $(CHANNEL_VIEWS)
 
 # Sources count by their content, not their dates: a rule depends on a stamp of
-# each source file, which is rewritten only when the file's checksum changes, so
-# that a fresh checkout of unchanged files redoes no stage
+# each source file, which is rewritten, as make reads this file, only when the
+# file's checksum has changed, so that a fresh checkout of unchanged files
+# redoes no stage and make -n shows what would run
 STAMPS ?= $(BUILD)/.stamps
 src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+STAMPS_REFRESHED := $(shell python3 scripts/refresh_stamps.py $(STAMPS) && echo yes)
+ifneq ($(STAMPS_REFRESHED),yes)
+$(error the source stamps in $(STAMPS) could not be refreshed)
+endif
 
-$(STAMPS)/%.md5: % FORCE
-	@mkdir -p $(@D); md5sum $< > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+$(STAMPS)/%.md5:
+	@mkdir -p $(@D); md5sum $* > $@
 
 .PRECIOUS: $(STAMPS)/%.md5
-.PHONY: FORCE
-FORCE:
 
 # Sources
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
@@ -106,11 +109,12 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(call src,flow/common/cts.tcl) $$(
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/4_cts.odb $(call src,flow/common/route.tcl) $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/route.tcl 2>&1 | tee $(@D)/5_route.log
 
-$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $$(call src,flow/$$*/eco.tcl) $(STAGE_COMMON)
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $$(call src,flow/$$*/eco.tcl) $(call src,flow/common/eco.tcl) \
+    $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/$*/eco.tcl 2>&1 | tee $(@D)/5_3_eco.log
 
-# The top's ECO also takes back hold pads that setup needs
-$(TOP)/5_3_eco.odb: $(call src,flow/common/trim_hold.tcl)
+# The top's ECO also takes back hold pads that setup needs, and swaps SLVT cells to LVT
+$(TOP)/5_3_eco.odb: $(call src,flow/common/trim_hold.tcl flow/common/swap_vt.tcl)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(call src,flow/common/finish.tcl) $(STAGE_COMMON)
 	env FLOW_LEVEL=$* FLOW_RESULTS=$(@D) $(PNR) flow/common/finish.tcl 2>&1 | tee $(@D)/6_finish.log
@@ -194,7 +198,7 @@ clean-top:
 	rm -rf $(TOP)
 
 # Equivalence of each level's last netlist with the RTL
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # Report check of each placed level, and of each routed level's wiring
 .PHONY: check-flow check-flow-channel check-flow-channel-final check-flow-top check-flow-top-final
@@ -218,7 +222,7 @@ check-flow-top-final: $(TOP)/6_final.odb
 CI = $(BUILD)/ci
 CI_JOBS = 8
 CI_EARLY_JOBS = 4
-CI_STEPS = model function flow early check-flow eqcheck floorplan
+CI_STEPS = model function flow early check-flow equivalence floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-early-channel ci-early-top
 
@@ -268,8 +272,8 @@ ci-early-channel ci-early-top: ci-early-%:
 ci-check-flow:
 	$(MAKE) --no-print-directory -k check-flow
 
-ci-eqcheck:
-	$(MAKE) --no-print-directory -k eqcheck
+ci-equivalence:
+	$(MAKE) --no-print-directory -k equivalence
 
 ci-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan
@@ -344,8 +348,9 @@ bumps: $(TOP)/6_final.def scripts/bump_sources.py
 
 # Layout picture of the routed top for the README
 .PHONY: picture
-picture: $(TOP)/6_final.gds
-	env PICTURE_GDS=$< PICTURE_PNG=doc/images/pimc_top.png PICTURE_WIDTH=900 klayout -zz -r scripts/layout_picture.py
+picture: $(TOP)/6_final.def
+	env PICTURE_DEF=$< PICTURE_LEFS="$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(CHANNEL_VIEWS)/pimc_channel.lef" \
+	  PICTURE_PNG=doc/images/pimc_top.png PICTURE_WIDTH=1200 $(KLAYOUT) -zz -r scripts/layout_picture.py
 
 # Whole sign-off: both levels rebuilt to GDS, the channel judged first, then
 # the top, then the project's own checks. A failure stops nothing that follows,

@@ -42,10 +42,8 @@ First pass: the functional scan_in budget
 
 The first stitched build kept the functional budget of ``scan_in`` (250 ps
 after the mean arrival on ``clk_core``) in the flow and added the shift
-minimum of -240 ps at the pin. Hold repair stopped on all 8 chain heads::
-
-  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-  [INFO RSZ-9488] 41 endpoints that miss hold take setup slack, which setup repair has to win back.
+minimum of -240 ps at the pin. Hold repair stopped short of its margin on
+all 8 chain heads, and 41 ends that missed hold took setup slack::
 
   FF     clk_core     hold     -315.3    -1237.5        4
   FF     clk_smp      hold     -341.0     -753.9       34
@@ -120,10 +118,9 @@ in 23 s.
 Equivalence
 -----------
 
-``make eqcheck-channel`` proved the routed netlist equal to the RTL with
-``scan_en`` held at 0 and the scan outputs taken off both sides::
-
-  Verdict: EQUIVALENT (exit 0)
+``make equivalence-channel`` proved the routed netlist equal to the RTL with
+``scan_en`` held at 0 and the scan outputs taken off both sides, and the
+check ended with exit 0.
 
 Not run
 -------

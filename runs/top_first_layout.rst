@@ -128,9 +128,9 @@ constraints now count both controls from the mean arrival and leave these
 setup checks out.
 
 Counted so, ``scan_mode``'s reference pin lies behind the clock mux that it
-selects, and the timer cuts the loop at the mux (STA-7710), so the flow times
-no path on ``scan_clk``. The generated clocks on the gate outputs would stop
-``scan_clk`` there in any case. The flow therefore never sees the shift
+selects, and the timer cuts the loop at the mux with a warning, so the flow
+times no path on ``scan_clk``. The generated clocks on the gate outputs would
+stop ``scan_clk`` there in any case. The flow therefore never sees the shift
 budgets of the ports into ``clk_half`` and ``clk_smp`` registers, and hold
 repair does not pad them.
 
