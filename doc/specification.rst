@@ -373,3 +373,47 @@ The broadcast is launched on a ``clk_smp`` edge and captured in the channel on
 the ``clk_core`` edge at which its counter steps from 1 to 2, two core cycles
 later. The estimate for RX sample ``n`` must be complete before the
 ``clk_smp`` edge that begins slot ``n + 5``.
+
+Floorplan and supply grid
+-------------------------
+
+The four channels stand in a row along the south edge, west to east, all in
+orientation R0, with 10.368 um plain channels between them and a 10.8 um
+strip below them for the RX port buffers. The north band, from 190.08 um to
+the north edge, holds the top's logic, with its eight SRAMs along the north
+edge from the east end. The outline is 565.056 x 291.600 um.
+
+The static drop budget of 3% of the supply is split: 2.5% in the top's grid
+up to each channel's supply pins and each SRAM's bars, and 0.5% inside a
+channel. The top's grid, from the bumps down:
+
+=====  ====================================  =================================
+Layer  Straps                                Joined to the layer below
+=====  ====================================  =================================
+M9     1.6 um, one pair every 20 um          V8 cuts at a 0.114 um pitch
+M8     1.6 um, one pair every 10 um          V7 cuts at the default pitch
+M7     0.544 um, one pair every 10 um        V6 cuts at a 0.078 um pitch
+M6     0.576 um, one pair every 10.56 um     V5 arrays
+M5     0.12 um, one pair every 5.4 um,       V2 to V4 stacks to the M2 rails
+       band and strips only
+M1/M2  rails on every row
+=====  ====================================  =================================
+
+Each rail has bumps 40 um apart, the two rails' grids offset by half that, and
+each bump feeds its M9 strap over the 16 um of its pad. A channel's supply
+pins are its own M5 straps, 2.7 um apart, which the M6 straps cross and join.
+An SRAM's pins are M4 bars, which the M5 straps cross and join.
+
+Every connection from M5 up steps one layer at a time. A stack from M5
+straight to M8 would leave M6 and M7 pads as wide as an M8 strap, over the
+640 nm that M6 allows, with V6 cuts closer than their 45 nm spacing. M6 and
+M7 are also the top's signal layers: the straps take 10.9% of each, where
+the top's global routing at commit c5dced4 used 11.2% of M6 and 3.2% of M7
+for signal wires. One M6 pair lies on the
+channels' middle row (the VDD strap over y = 100.44 um, the VSS strap 0.14 um
+below it), where each
+channel's supply pins meet the grid nearest their middle. At a pitch of
+10.56 um the channels' north and south edges, 89.64 um from the middle, fall
+halfway between two pairs, so that no M6 strap covers the rows of channel
+pins that the top's wires reach from above; at 10 um they fell on the pairs
+and the router could not close there.

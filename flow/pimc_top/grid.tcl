@@ -16,7 +16,8 @@ set channel_middle [expr {$south_strip + $channel_height / 2}]
 set m6_width 0.576
 set m6_spacing 0.144
 set m6_pitch 10.56
-# Offset from the core's south edge of the first VDD strap's lower edge
+# Offset from the core's south edge of the centre line of the first strap, a
+# VSS one: the VDD strap above it then covers the channels' middle row
 set m6_offset [expr {fmod($channel_middle - $core_margin - $m6_spacing / 2 - $m6_width, $m6_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
