@@ -145,8 +145,8 @@ Last results
 ------------
 
 These runs read the channel routed at commit ``89f5d85`` and the top routed
-at commit ``64b858c`` (the channel's inputs did not change in between), with
-the scripts of commit ``64b858c`` (``make own-checks scan-sim-channel
+at commit ``392533c`` (the channel's inputs did not change in between), with
+the scripts of commit ``c53e940`` (``make own-checks scan-sim-channel
 scan-sim-top``).
 
 =====================  ========================================================  ========================
@@ -157,20 +157,19 @@ Clock tree, channel    SS: skew 12.8 to -16.7 ps over 215,342 pairs, every      
                        to 343.0 ps, ``clk_half`` 328.5 to 344.4 ps, ``clk_smp``
                        325.8 to 333.8 ps. FF: skew 12.7 to -13.8 ps; insertion
                        at most 204.1, 201.7 and 199.8 ps
-Clock tree, top        SS: channel pairs 12.8 to -16.7 ps, top to channel 116.1  pass
-                       to -82.5 ps over 8,676 pairs; insertion through the
-                       hierarchy at most 577.1 ps (``clk_core``) and 578.5 ps
-                       (divided), channel registers at most 340.3 ps from their
-                       pin, AXI4-Lite port registers 436.2 to 452.7 ps. FF: top
-                       to channel 88.2 to -68.8 ps
-Flat timing            every interface and path group meets in both modes at     1 miss, listed in
-                       SS and FF but one: ``clk_core`` hold at FF inside the     ``signoff/pending``
-                       channels, -6.9 ps on 4 ends, from a full adder's
-                       carry input to its sum
+Clock tree, top        SS: channel pairs 12.8 to -16.7 ps, top to channel 105.5  pass
+                       to -84.4 ps over 8,676 pairs; insertion through the
+                       hierarchy at most 591.7 ps (``clk_core``) and 593.1 ps
+                       (divided), channel registers at most 340.5 ps from their
+                       pin, AXI4-Lite port registers 446.0 to 465.1 ps. FF: top
+                       to channel 83.5 to -72.6 ps
+Flat timing            every interface and path group meets in both modes at     pass
+                       SS and FF; ``clk_core`` hold inside the channels +12.4
+                       ps at FF
 Outline                channel utilization 61.84% at the floorplan and 67.74%    pass
                        routed, outline 1.397; die 1.938, plain channels 10.368
                        um
-SLVT share             channel 16.81%, top 27.65%, whole block 18.33%            pass
+SLVT share             channel 16.81%, top 23.03%, whole block 17.67%            pass
 Scan shift simulation  all 8 channel chains and all 40 chains of the top         pass
 Reset simulation       13 control outputs known on the RTL, on the top's RTL     pass
                        with the channel's netlist, and on both final netlists
@@ -178,16 +177,16 @@ Divider simulation     five divider pairs in phase after reset and after scan   
                        exit, on the same three views
 =====================  ========================================================  ========================
 
-The flat hold miss comes from the timer's model of inputs that switch
-together, its default when a design is timed from its netlist and SPEF. The
-full adders' three inputs are launched by one clock edge, and switching
-together takes their carry-to-sum delay at FF from about +15 ps to between
--1 and -5 ps. The flow times the same path with the same wires at +47.2 ps,
-and sign-off's slack check of the channel passes hold at FF (+11.9 ps), so
-neither pads it. The flat misses of earlier layouts (setup on the RX inputs
-into the capture tap and on ``scan_in``, hold behind ``scan_in[5]``) are
-gone: the channel's RX and scan budgets now count the top's gate, port
-buffer and trunk at the corner where each binds (``doc/constraints.rst``).
+The flat timing reads the timer's settings from ``tools/timer_settings.tcl``
+before its libraries. The timer's default joint model of a gate's inputs
+took the registers that load one constant with ``scan_en`` at 0 as one
+signal, and gave the full adders behind them negative delays, -6.9 ps of
+hold at FF on the last layouts; with the model off the flat hold equals the
+flow's (``runs/flat_hold_diagnosis.rst``). The flat misses of earlier
+layouts (setup on the RX inputs into the capture tap and on ``scan_in``,
+hold behind ``scan_in[5]``) are gone: the channel's RX and scan budgets now
+count the top's gate, port buffer and trunk at the corner where each binds
+(``doc/constraints.rst``).
 
 Each check was also seen to fail once on a bad input in a scratch copy. The
 skew limit set to 10 ps and the ``clk_core`` insertion limit to 300 ps gave

@@ -15,3 +15,11 @@ hold_padding_and_rx_budgets,pimc_top,6_final,-4.5,,,0,0,,af5833a
 hold_padding_and_rx_budgets,pimc_top,6_final,-5.6,-7.3,13.0,0,0,,89f5d85
 hold_padding_and_rx_budgets,pimc_top,6_final,2.6,0.0,13.0,0,0,107561,64b858c
 signoff_channel,pimc_channel,signoff,5.3,0.0,11.9,0,0,15135,0bd2735 on the layout of 89f5d85
+signoff_channel,pimc_channel,signoff,5.3,0.0,11.9,0,0,15135,3aaf6e6 on the layout of 89f5d85
+top_grid_rebuild,pimc_top,5_2_route,,,,,198,,c5dced4 with the M6 pairs every 10 um
+top_grid_rebuild,pimc_top,6_final,4.1,0.0,13.0,0,0,107464,c5dced4
+top_grid_rebuild,pimc_top,6_final,4.1,0.0,13.0,0,0,107464,b0977bb with the SLVT swap
+top_grid_rebuild,pimc_top,5_2_route,,,,,114,,uncommitted grid between 2ee1e9e and 392533c (M8 1.6 um straps 0.9 um apart)
+top_grid_rebuild,pimc_top,6_final,5.0,0.0,12.6,0,0,107467,392533c
+signoff_top,pimc_top,signoff,10.4,0.0,12.9,0,0,,b0977bb failed ir (VSS 3.25%)
+signoff_channel,pimc_channel,signoff,5.3,0.0,11.9,0,0,15135,2ee1e9e with the bench of fc845fe

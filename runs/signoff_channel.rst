@@ -2,15 +2,23 @@ Channel sign-off
 ================
 
 The routed channel, built at commit 89f5d85, was judged with ``signoff run
-signoff/pimc_channel.toml -j 8 --record`` at commit 0bd2735, in 46
-minutes::
+signoff/pimc_channel.toml -j 6`` at commit 2ee1e9e, with the bench of commit
+fc845fe, in 58 minutes::
 
-  SIGNOFF PASS pimc_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS pimc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The layout inputs did not change between the two commits. The RTL changed
+The layout inputs did not change after commit 89f5d85: the shared ECO script
+of commit b0977bb gives the same final DEF byte for byte. The RTL changed
 only in simulation-only assertion guards, and it synthesizes to the same
-netlist byte for byte. The same layout had passed at commit 82cc7a0 too,
-before the bench read every sum in the ``lags`` run.
+netlist byte for byte. The figures agreed with ``runs/signoff.csv`` within
+2% (``record``), and the outline goal on ``die_area_um2`` (23,002 against
+23,003 um2) passed. The same layout had passed at commit 3aaf6e6 with the
+bench of commit 48a7e51 (49 minutes at ``-j 8``), and at commits 0bd2735 and
+82cc7a0 before it.
+
+The bench of commit fc845fe ends the ``convergence`` run with a shift-mode
+entry and exit with a tracking update pending. It caught mutant 10, so 29 of
+30 mutants over all modules and 16 of 20 in control logic were caught.
 
 Earlier runs
 ------------
@@ -60,8 +68,8 @@ shift-mode hold                         met at SS, TT and FF
 utilization                             67.7%, 14,351 um2 of cells
 power, workload at TT                   60.8 mW (8.7 mW in the clock tree)
 static IR drop                          0.247% VDD, 0.234% VSS (at most 0.5)
-lines and branches covered              98.0% and 95.1%
-mutants caught                          28 of 30 over all, 16 of 20 in
+lines and branches covered              97.98% and 96.0%
+mutants caught                          29 of 30 over all, 16 of 20 in
                                         control logic
 gate-level simulation                   18 of 18 runs, three random starts
                                         and all ones
@@ -73,5 +81,6 @@ LVS                                     clean (metal and vias to the cells'
 The DRC deck ran on a sample of windows, and markers in nine rules that
 stock blocks break too were not judged. The accumulator macros have typical
 views only, so paths through them, their power and the IR drop there are
-estimates. Six mutants survived, for which ``tb/README.rst`` shows why no
-port changes in zero-delay simulation.
+estimates. Five mutants survived (20, 94, 99, 104 and 107);
+``tb/README.rst`` argues for each why no port changes in zero-delay
+simulation, which is an argument, not a proof.
