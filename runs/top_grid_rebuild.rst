@@ -152,3 +152,14 @@ with the planned insertion), so its pending row went. The top's own SLVT
 share came out at 23.03% before the swap, which then swapped nothing. The
 routed top at SS: setup +5.0 ps (``clk_core``), +5.3 ps (``clk_half``) and
 +57.8 ps (``clk_smp``); hold +32.1 ps at SS and +12.6 ps at FF.
+
+``signoff run -j 3 signoff/pimc_top.toml --only ir`` on that layout, in a
+folder of its own at commit c53e940, passed::
+
+  PASS  ir           2 of 2 items passed, 1855 s
+
+with 1.55% on VDD (10.9 mV) and 2.42% on VSS (17.0 mV), both worst at the
+channels' middle row (``u_ch0`` at x = 74.04 and 73.85 um, y = 100.44 um).
+VSS keeps 0.08% of margin: its bumps stand 20 um off that row, where the
+solver takes each channel pin's current, and no further grid change was
+tried.
