@@ -1,12 +1,32 @@
 Top sign-off
 ============
 
-The routed top of commit 64b858c, on the views and GDS of the channel built
-at commit 89f5d85, was judged with ``signoff run signoff/pimc_top.toml -j 8
---record``. The layout did not change after that commit. Later commits
-changed the sign-off configuration, the bench, simulation-only assertions
-and comments in a flow script, and the channel's RTL still synthesizes to
-the same netlist byte for byte.
+The routed top of commit 392533c, on the views and GDS of the channel built
+at commit 89f5d85, was judged with ``signoff run -j 10 --record
+signoff/pimc_top.toml`` at commit c53e940, with the bench of commit
+fc845fe::
+
+  SIGNOFF FAIL pimc_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+in 1 h 58 min. Its figures: setup +10.2 ps and hold +12.4 ps over every mode and
+corner, power 305.9 mW at TT with the four channels, IR drop 1.55% (VDD) and
+2.42% (VSS) at the bump feed points.
+
+One item failed, and stands in ``signoff/pending``::
+
+  fail port_skew/func/SS/clk_half: 0.072847 ns (at most 0.07092), u_axil_port.read_request$_SDFF_PP0_/CLK at 0.4445, mean 0.5173; 8 of 107 port registers over
+
+On this layout the AXI4-Lite port registers' branch reaches them at 444.5
+to 465.1 ps, and the mean of ``clk_half`` moved to 517.3 ps, so the earliest
+eight lie up to 1.9 ps beyond 5% of the period before it. The window that
+the budgets leave for these registers is 446.4 to 470 ps. A clock ECO that
+delays the early registers' leaf by about 5 ps, and a whole run after it,
+have not been done.
+
+The first two runs below judged the top of commit 64b858c, on the first
+supply grid. The third judged the top rebuilt at commit c5dced4 with the
+grid's own M6 and M7 straps and the SLVT swap of commit b0977bb
+(``runs/top_grid_rebuild.rst``).
 
 First run
 ---------
@@ -73,3 +93,18 @@ record was written, 92 minutes into the run, the checks of macros, routing,
 IR drop and levels had not yet ended, so their outcome at the top is not
 recorded here. The IR analysis at the 1,701 bump feed points was still
 solving.
+
+Third run
+---------
+
+The third whole run, on the layout of commits c5dced4 and b0977bb, at the
+state of commit b0977bb (1 h 52 min at ``-j 10``), passed DRC with no marker
+in a judged rule, routing, macros and levels, and every check that had
+passed before, and failed the IR drop on VSS::
+
+  SIGNOFF FAIL pimc_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+  fail drop/VSS: 3.2466 % (at most 2.5), 22.7 mV at u_ch0 (73.848, 100.44)
+
+VDD dropped 2.36% there. The grid was changed again (commit 392533c) and the
+top rebuilt from its floorplan; ``runs/top_grid_rebuild.rst`` gives the cause
+and the figures.
