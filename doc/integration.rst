@@ -277,15 +277,16 @@ Layer   Direction   Width (um)   Pair pitch      Where
 ======  ==========  ===========  ==============  ====================================
 M1, M2  rails       0.018        cell rows       the north band and the south strip
 M5      vertical    0.12         5.4             the north band and the south strip
-M6      horizontal  0.576        10              the whole block, one pair on the
+M6      horizontal  0.576        10.56           the whole block, one pair on the
                                                  channels' middle row
-M7      vertical    0.544        10              the whole block
-M8      horizontal  1.6          10              the whole block
+M7      vertical    0.544        5               the whole block
+M8      horizontal  0.96         5               the whole block, one pair over the
+                                                 middle M6 pair
 M9      vertical    1.6          20              the whole block, as the block's pins
 ======  ==========  ===========  ==============  ====================================
 
-A pair is one ``VDD`` and one ``VSS`` strap. The M6 and M7 straps take about
-a tenth of each layer, which the top also routes on. Every connection from
+A pair is one ``VDD`` and one ``VSS`` strap. The M6 straps take a tenth of
+M6 and the M7 straps a fifth of M7, which the top also routes on. Every connection from
 M5 up steps one layer at a time, with V6 cuts at a pitch of 0.078 um and V8
 cuts at 0.114 um, so that no via stack leaves an M6 or M7 pad wider than the
 rules allow. Each channel's M5 supply pins join the M6 straps over it, and
@@ -299,8 +300,9 @@ Level                  Share       Condition                           Measured
 =====================  ==========  ==================================  ========================================
 Each channel           0.5%        fed along its whole M5 straps by    0.247% VDD, 0.234% VSS (*Channel
                                    the top                             sign-off* run record)
-Top grid               2.5%        bumps 40 um apart on each rail      to be filled from the *Top sign-off*
-                                                                       run record
+Top grid               2.5%        bumps 40 um apart on each rail      1.55% VDD, 2.42% VSS, worst at the
+                                                                       channels' middle row (*Top sign-off*
+                                                                       run record)
 =====================  ==========  ==================================  ========================================
 
 The top's share holds only for this bump plan. Each rail has its bumps on a
