@@ -86,8 +86,10 @@ second clock gate and a buffer at the north edge centre. Their phase:
   the rising edges are usable.
 * Each ``clk_smp_out`` rising edge begins a sample slot.
 * Each rising edge leaves the port later than the ``clk_core`` edge that
-  makes it, by the block's insertion to the port. That delay at SS and FF is
-  to be filled from the hand-off run (block Liberty and timing reports).
+  makes it, by the block's insertion to the port. In the top's hand-off
+  Liberty (layout of commit 392533c) the ``clk_core`` to ``clk_half_out``
+  rising arc is 248 ps at SS and 131 ps at FF into the table's smallest load
+  (``clk_smp_out``: 242 and 128 ps), and grows with the load.
 
 You time every AXI4-Lite port against ``clk_half_out`` and every stream port
 against ``clk_smp_out``. Clock the RX front end's decimator, the TX source and
@@ -138,8 +140,8 @@ divided edge at the gate, not from the edge at the ``clk_half_out`` or
 ``clk_smp_out`` port. The forwarded edge leaves the port later by the
 forwarding path (the second gate, its buffer and the wire to the pin). On
 your side, an input's maximum and an output's minimum lose that delay, and
-an input's minimum and an output's maximum gain it. Its figure at SS and FF
-is to be filled from the hand-off run.
+an input's minimum and an output's maximum gain it. The Liberty arc above
+includes it; it was not measured apart.
 
 In shift mode every port is timed on ``scan_clk``, 1,500 ps each way with a
 minimum of 0, the forwarded clock outputs included. In functional mode the
