@@ -53,6 +53,12 @@ foreach line $sdc_warnings {
   puts "  $line"
 }
 
+# A placed database has no clock tree yet: time it with the level's planned
+# clock insertion, as the placement stage did, where the level has one
+if {!$routed && [llength [info procs place_clock_latency]]} {
+  place_clock_latency
+}
+
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
