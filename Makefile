@@ -354,12 +354,14 @@ picture: $(TOP)/6_final.def
 
 # Whole sign-off: both levels rebuilt to GDS, the channel judged first, then
 # the top, then the project's own checks. A failure stops nothing that follows,
-# so that every report is written, and the target fails at the end.
+# so that every report is written, and the target fails at the end. A release
+# is judged with SIGNOFF_FLAGS=--release, under which no item may be open.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: all views-channel
 	@status=0; \
-	signoff run signoff/pimc_channel.toml || status=1; \
-	signoff run signoff/pimc_top.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/pimc_channel.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/pimc_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks scan-sim-channel scan-sim-top || status=1; \
 	exit $$status
 include handoff.mk

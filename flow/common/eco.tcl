@@ -13,13 +13,21 @@ report_scenes 5_3_eco_before
 
 # Count the ends that miss setup at SS, or hold in any scene by the 10 ps that
 # the earlier stages keep in hand
-set setup_misses [llength [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 \
-  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]]
-set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 \
-  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 10]]
-puts "ECO: $setup_misses setup and $hold_misses hold ends to repair"
+proc count_eco_misses {} {
+  set setup [llength [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]]
+  set hold [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 10]]
+  puts "ECO: $setup setup and $hold hold ends to repair"
+  list $setup $hold
+}
+lassign [count_eco_misses] setup_misses hold_misses
 
-if {$setup_misses + $hold_misses > 0} {
+# A level may adjust its clock tree on the routed wires first, by a procedure
+# eco_clock_step that returns how many cells it changed
+set clock_step [llength [info procs eco_clock_step]]
+
+if {$setup_misses + $hold_misses > 0 || $clock_step} {
   set block [ord::get_db_block]
 
   # Note each cell's master and place, to find what the repair changes
@@ -28,8 +36,12 @@ if {$setup_misses + $hold_misses > 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # Repair on the extracted wires
+  # Adjust the clock where the level asks for it, and repair on the extracted wires
   global_route -start_incremental
+  if {$clock_step} {
+    puts "ECO: [eco_clock_step] clock cells changed"
+    lassign [count_eco_misses] setup_misses hold_misses
+  }
   if {$setup_misses > 0} {
     repair_timing -setup -skip_cell_moves
   }

@@ -13,11 +13,19 @@
 proc trim_hold_padding {setup_scene setup_target hold_margin {ratio 1.5}} {
   set rerouted {}
   set removed 0
-  set paths [find_timing_paths -path_delay max -scenes $setup_scene -group_path_count 1000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $setup_target]
-  foreach path $paths {
-    set end_pin [get_property $path endpoint]
+  set ends [lmap path [find_timing_paths -path_delay max -scenes $setup_scene -group_path_count 1000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $setup_target] {
+    get_property $path endpoint
+  }]
+  # Each end's worst path is found again, since a removal for an earlier end
+  # may have taken a pad off this one's path
+  foreach end_pin $ends {
+    set path [lindex [find_timing_paths -path_delay max -scenes $setup_scene -to $end_pin] 0]
     set slack [get_property $path slack]
+    if {$slack >= $setup_target} {
+      puts [format "Trim: %s at %.1f ps after the removals for other ends" [get_full_name $end_pin] $slack]
+      continue
+    }
     # Pads on the path with their delay at the slow corner
     set pads {}
     set previous_arrival ""
