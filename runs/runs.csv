@@ -24,3 +24,7 @@ top_grid_rebuild,pimc_top,6_final,5.0,0.0,12.6,0,0,107467,392533c
 signoff_top,pimc_top,signoff,10.4,0.0,12.9,0,0,,b0977bb failed ir (VSS 3.25%)
 signoff_channel,pimc_channel,signoff,5.3,0.0,11.9,0,0,15135,2ee1e9e with the bench of fc845fe
 signoff_top,pimc_top,signoff,10.2,0.0,12.4,0,0,,c53e940 on the layout of 392533c; failed clocks (port skew clk_half)
+top_port_skew_eco,pimc_top,5_2_route,-9.2,-55.2,,0,,,uncommitted port insertion of 510 ps on 12abd72 (dropped)
+top_port_skew_eco,pimc_top,6_final,2.1,0.0,12.6,0,0,107468,166fb5d on the layout of 392533c (ECO stage again)
+signoff_channel,pimc_channel,signoff,5.3,0.0,11.9,0,0,15135,166fb5d clean clone with --release
+signoff_top,pimc_top,signoff,8.6,0.0,12.4,0,0,,166fb5d clean clone with --release
