@@ -29,7 +29,7 @@ Findings
        that matches the clock gate.
      - Skew script on every cross-ratio flop pair, from the first clock tree
        on, at SS and FF.
-     - Run: skew within a channel +12.8/-16.7 ps at SS and +12.7/-13.8 ps at FF, passes (clock tree check on the channel of 89f5d85 and the top of b0977bb, ``doc/verification.rst``).
+     - Run: skew within a channel +12.8/-16.7 ps at SS and +12.7/-13.8 ps at FF, passes (clock tree check of release 1.0, ``doc/verification.rst``).
    * - R2
      - An ``s_axil_rdata`` register clocked at 540 ps arrives at
        540 x 1.05 + 97 + 40 = 704 ps, but 1418 - 710 - 43 = 665 ps is
@@ -42,7 +42,7 @@ Findings
        two groups.
      - Setup slack on the ``s_axil_*`` outputs at SS in sign-off, and the
        insertion script's figures for each register group.
-     - Run: AXI4-Lite port registers at 452.5 to 464.9 ps at SS, under 470 ps (clock tree check on the top of b0977bb, ``doc/verification.rst``), and sign-off's slack check of that top meets setup on every ``s_axil_*`` path at SS (``runs/signoff_top.rst``).
+     - Run: AXI4-Lite port registers at 459.5 to 464.4 ps at SS, under 470 ps (clock tree check of release 1.0, ``doc/verification.rst``), the earliest of them 59.2 ps before the mean of ``clk_half`` against the 70.9 ps allowed (sign-off's clock check, ``runs/signoff_top.rst``), and sign-off's slack check of that top meets setup on every ``s_axil_*`` path at SS (``runs/signoff_top.rst``).
    * - R3
      - The 268 RX ports were wired straight to channel pins, with no buffer
        at the top. RX input hold needs about 560 ps of padding for a 600 ps
@@ -57,7 +57,7 @@ Findings
        cells and buffers only.
      - The top's electrical check, and hold slack on ``rx_in_*`` at FF in
        flat timing across the hierarchy.
-     - Run: flat timing meets on the RX inputs in both modes at SS and FF (``doc/verification.rst``, layouts of 89f5d85 and b0977bb), and sign-off's electrical check of that top passes (``runs/signoff_top.rst``).
+     - Run: flat timing meets on the RX inputs in both modes at SS and FF (``doc/verification.rst``, release 1.0), and sign-off's electrical check of that top passes (``runs/signoff_top.rst``).
    * - R4
      - At an estimated 2.3 to 3.5 W/mm2 over the channels, point feeds on M9
        from bumps 40 um apart drop 2.3 to 3.8% in the top, over a 2% share.
@@ -68,7 +68,7 @@ Findings
      - Static IR drop in sign-off at both levels with the workload's power,
        and a first estimate from the first channel's workload power before
        the outline is frozen.
-     - Run: the channel's IR drop at its M5 pins is 0.25% (VDD) and 0.23% (VSS) with the workload's power, after its M5 straps were set 2.7 um apart (0.66% before; ``runs/signoff_channel.rst``). The top's drop at the 1,701 bump feed points is 1.55% (VDD) and 2.42% (VSS) against its 2.5%, worst at the channels' middle row, on the second grid of commit 392533c; the first grid of the rebuild dropped 3.25% on VSS (``runs/top_grid_rebuild.rst``).
+     - Run: the channel's IR drop at its M5 pins is 0.25% (VDD) and 0.23% (VSS) with the workload's power, after its M5 straps were set 2.7 um apart (0.66% before; ``runs/signoff_channel.rst``). The top's drop at the 1,701 bump feed points is 1.55% (VDD) and 2.42% (VSS) against its 2.5%, worst at the channels' middle row, on the second grid of commit 392533c, the same in the release's sign-off; the first grid of the rebuild dropped 3.25% on VSS (``runs/top_grid_rebuild.rst``).
    * - R5
      - An update from running sums, ``w(k+1) = w(k) + mu A(k)`` with
        ``A(k) = A(k-1) + c(k)``, gives the error
@@ -120,7 +120,7 @@ Findings
        ``clk_core`` is stopped.
      - Divider phase simulation on the RTL and on the final netlist, ending
        shift with the counter at 3 and ``div_sync`` high.
-     - Run: divider phase simulation passes on the RTL, on the top's RTL with the channel's netlist and on both final netlists (``doc/verification.rst``, layouts of 89f5d85 and b0977bb).
+     - Run: divider phase simulation passes on the RTL, on the top's RTL with the channel's netlist and on both final netlists (``doc/verification.rst``, release 1.0).
    * - R9
      - A read is accepted on a ``clk_half`` edge while the master holds
        RREADY low, and then ``rst_n`` asserts. RVALID clears, and a master
@@ -155,7 +155,7 @@ Findings
        registers where they can.
      - Shift-mode hold slack at SS and FF in sign-off, and the scan shift
        simulation through every chain on the final netlist.
-     - Run: scan shift simulation passes on all 40 chains of the final netlists, and the channel's sign-off meets shift-mode hold at SS, TT and FF (``runs/signoff_channel.rst``). Sign-off's slack check of the top of b0977bb meets shift-mode hold at SS, TT and FF (``runs/signoff_top.rst``).
+     - Run: scan shift simulation passes on all 40 chains of the final netlists, and the channel's sign-off meets shift-mode hold at SS, TT and FF (``runs/signoff_channel.rst``). Sign-off's slack check of the release's top meets shift-mode hold at SS, TT and FF (``runs/signoff_top.rst``).
    * - R12
      - The RX decimator and TX source take their clock from ``clk_smp_out``,
        and ``rst_n`` asserts in mid-traffic. With both gates held open in

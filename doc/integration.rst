@@ -87,7 +87,7 @@ second clock gate and a buffer at the north edge centre. Their phase:
 * Each ``clk_smp_out`` rising edge begins a sample slot.
 * Each rising edge leaves the port later than the ``clk_core`` edge that
   makes it, by the block's insertion to the port. In the top's hand-off
-  Liberty (layout of commit 392533c) the ``clk_core`` to ``clk_half_out``
+  Liberty of release 1.0 the ``clk_core`` to ``clk_half_out``
   rising arc is 248 ps at SS and 131 ps at FF into the table's smallest load
   (``clk_smp_out``: 242 and 128 ps), and grows with the load.
 
@@ -371,5 +371,6 @@ The flow writes each level's own outputs under ``build/<level>/``: ``make
 finish-channel`` and ``make finish-top`` the database, netlist and SPEF,
 ``make gds-channel`` and ``make gds-top`` the GDS, and ``make views-channel``
 the channel's LEF and Liberty, which the top reads. Rebuild the top whenever
-the channel changes. ``make signoff`` writes the sign-off reports. The top is
-not yet signed off, and the README lists what is open.
+the channel changes. ``make signoff`` writes the sign-off reports. Release 1.0
+(commit 166fb5d) is signed off at both levels, and the README lists what is
+left open.

@@ -144,10 +144,11 @@ first core edge after that, all ten divided clocks must fire together.
 Last results
 ------------
 
-These runs read the channel routed at commit ``89f5d85`` and the top routed
-at commit ``392533c`` (the channel's inputs did not change in between), with
-the scripts of commit ``c53e940`` (``make own-checks scan-sim-channel
-scan-sim-top``).
+These runs are those of release 1.0: ``make signoff`` in a clean clone of
+commit ``166fb5d`` ran them after both levels' sign-off
+(``runs/release_1_0.rst``). They read the channel as routed at commit
+``89f5d85`` and the top of commit ``392533c`` with the ECO stage of commit
+``166fb5d``, both rebuilt in the clone equal byte for byte.
 
 =====================  ========================================================  ========================
 Check                  Figures                                                   Result
@@ -161,7 +162,7 @@ Clock tree, top        SS: channel pairs 12.8 to -16.7 ps, top to channel 105.5 
                        to -84.4 ps over 8,676 pairs; insertion through the
                        hierarchy at most 591.7 ps (``clk_core``) and 593.1 ps
                        (divided), channel registers at most 340.5 ps from their
-                       pin, AXI4-Lite port registers 446.0 to 465.1 ps. FF: top
+                       pin, AXI4-Lite port registers 459.5 to 464.4 ps. FF: top
                        to channel 83.5 to -72.6 ps
 Flat timing            every interface and path group meets in both modes at     pass
                        SS and FF; ``clk_core`` hold inside the channels +12.4
@@ -169,7 +170,7 @@ Flat timing            every interface and path group meets in both modes at    
 Outline                channel utilization 61.84% at the floorplan and 67.74%    pass
                        routed, outline 1.397; die 1.938, plain channels 10.368
                        um
-SLVT share             channel 16.81%, top 23.03%, whole block 17.67%            pass
+SLVT share             channel 16.81%, top 23.04%, whole block 17.67%            pass
 Scan shift simulation  all 8 channel chains and all 40 chains of the top         pass
 Reset simulation       13 control outputs known on the RTL, on the top's RTL     pass
                        with the channel's netlist, and on both final netlists

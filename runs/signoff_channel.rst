@@ -1,6 +1,20 @@
 Channel sign-off
 ================
 
+The routed channel, the same layout as below (its final DEF equal byte for
+byte), was judged in a clean clone of commit 166fb5d with ``make signoff
+SIGNOFF_FLAGS=--release`` (``runs/release_1_0.rst``), in 32 minutes::
+
+  SIGNOFF PASS pimc_channel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the same figures: setup +5.3 ps and hold +11.9 ps, IR drop 0.25%,
+60.8 mW, 29 of 30 and 16 of 20 mutants, coverage 97.98% and 96.0%. ``lock``
+had no copy of the locked limits to compare in the clone; it passed in the
+run below.
+
+Earlier run
+-----------
+
 The routed channel, built at commit 89f5d85, was judged with ``signoff run
 signoff/pimc_channel.toml -j 6`` at commit 2ee1e9e, with the bench of commit
 fc845fe, in 58 minutes::

@@ -1,6 +1,28 @@
 Top sign-off
 ============
 
+The routed top of commit 392533c with the ECO stage of commit 166fb5d
+(``runs/top_port_skew_eco.rst``), on the views and GDS of the channel built
+at commit 89f5d85, was judged in a clean clone of commit 166fb5d with
+``make signoff SIGNOFF_FLAGS=--release`` (``runs/release_1_0.rst``), in
+1 h 59 min::
+
+  SIGNOFF PASS pimc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures: setup +8.6 ps (``s_axil_araddr[8]`` into
+``u_axil_port.read_address[8]`` at SS) and hold +12.4 ps over every mode and
+corner, power 305.9 mW at TT with the four channels, IR drop 1.55% (VDD)
+and 2.42% (VSS) at the bump feed points, 27 of 30 and 16 of 20 mutants
+caught. The port registers' skew to the mean of ``clk_half`` at SS is now
+59.2 ps against 70.9 ps::
+
+  pass port_skew/func/SS/clk_half: 0.059204 ns (at most 0.07092), u_axil_port.write_address[11]$_DFFE_PP_/CLK at 0.4583, mean 0.5175; 0 of 107 port registers over
+
+The runs below judged earlier layouts.
+
+Fourth run
+----------
+
 The routed top of commit 392533c, on the views and GDS of the channel built
 at commit 89f5d85, was judged with ``signoff run -j 10 --record
 signoff/pimc_top.toml`` at commit c53e940, with the bench of commit
@@ -12,16 +34,15 @@ in 1 h 58 min. Its figures: setup +10.2 ps and hold +12.4 ps over every mode and
 corner, power 305.9 mW at TT with the four channels, IR drop 1.55% (VDD) and
 2.42% (VSS) at the bump feed points.
 
-One item failed, and stands in ``signoff/pending``::
+One item failed, and stood in ``signoff/pending`` until the fix::
 
   fail port_skew/func/SS/clk_half: 0.072847 ns (at most 0.07092), u_axil_port.read_request$_SDFF_PP0_/CLK at 0.4445, mean 0.5173; 8 of 107 port registers over
 
 On this layout the AXI4-Lite port registers' branch reaches them at 444.5
 to 465.1 ps, and the mean of ``clk_half`` moved to 517.3 ps, so the earliest
 eight lie up to 1.9 ps beyond 5% of the period before it. The window that
-the budgets leave for these registers is 446.4 to 470 ps. A clock ECO that
-delays the early registers' leaf by about 5 ps, and a whole run after it,
-have not been done.
+the budgets leave for these registers is 446.4 to 470 ps. The clock step of
+the ECO stage of commit 166fb5d moved them (``runs/top_port_skew_eco.rst``).
 
 The first two runs below judged the top of commit 64b858c, on the first
 supply grid. The third judged the top rebuilt at commit c5dced4 with the
