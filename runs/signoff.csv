@@ -26,7 +26,7 @@ pimc_top,max_delays_ns,5.7092
 pimc_top,multicycles,10
 pimc_top,period_ns,0.7092
 pimc_top,power_mw,305.896
-pimc_top,setup_slack_ns,0.01016
+pimc_top,setup_slack_ns,0.008575
 pimc_top,synth_cells,34848
 pimc_top,timed_endpoints,24440
 pimc_top,wire_length_um,656498
