@@ -18,6 +18,14 @@ caught. The port registers' skew to the mean of ``clk_half`` at SS is now
 
   pass port_skew/func/SS/clk_half: 0.059204 ns (at most 0.07092), u_axil_port.write_address[11]$_DFFE_PP_/CLK at 0.4583, mean 0.5175; 0 of 107 port registers over
 
+The top's timing figures in ``runs/signoff.csv`` were then renewed on the
+same layout in the working build with ``signoff run -j 12 --record --only
+slack,clocks signoff/pimc_top.toml`` at commit e09e24b, in 57 minutes::
+
+  PASS  slack        48 of 48 items passed, 2121 s
+  PASS  clocks       13 of 13 items passed, 3410 s
+  N/A   record       3 figures were written to runs/signoff.csv, not compared
+
 The runs below judged earlier layouts.
 
 Fourth run
