@@ -20,7 +20,7 @@ caught. The port registers' skew to the mean of ``clk_half`` at SS is now
 
 The top's timing figures in ``runs/signoff.csv`` were then renewed on the
 same layout in the working build with ``signoff run -j 12 --record --only
-slack,clocks signoff/pimc_top.toml`` at commit e09e24b, in 57 minutes::
+slack,clocks signoff/pimc_top.toml`` at commit 166fb5d, in 57 minutes::
 
   PASS  slack        48 of 48 items passed, 2121 s
   PASS  clocks       13 of 13 items passed, 3410 s
