@@ -158,7 +158,11 @@ foreach line [split $text \n] {
     if {[catch {get_pins $driver} object] || $object eq ""} {
       set object [get_ports $driver]
     }
+    # Skip an output left open: it has no net and no load
     set net [get_nets -of_objects $object]
+    if {$net eq "NULL"} {
+      continue
+    }
     if {[llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] > 1} {
       lappend unannotated $driver
     }
