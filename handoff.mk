@@ -5,6 +5,10 @@ HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_THREADS ?= 4
 HANDOFF_SIGNOFF = $(BUILD)/signoff
+
+# The routed layout that each level's views come from
+HANDOFF_FROM_pimc_channel ?= $(CHANNEL)
+HANDOFF_FROM_pimc_top ?= $(TOP)
 YOSYS ?= yosys
 
 # A sign-off run keeps no log of its own. Name one here, LEVEL's last
@@ -23,11 +27,11 @@ handoff-channel: $(call handoff_files,pimc_channel) $(HANDOFF)/pimc_channel/READ
 handoff-top: $(call handoff_files,pimc_top) $(HANDOFF)/pimc_top/README.rst
 
 # Database, GDS and constraints as they stand
-$(HANDOFF)/%.odb: $(BUILD)/$$(*F)/6_final.odb
+$(HANDOFF)/%.odb: $$(HANDOFF_FROM_$$(*F))/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.gds: $(BUILD)/$$(*F)/6_final.gds
+$(HANDOFF)/%.gds: $$(HANDOFF_FROM_$$(*F))/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -50,25 +54,25 @@ $(HANDOFF)/pimc_channel/pimc_channel_%.lib: $(CHANNEL_VIEWS)/pimc_channel_%.lib
 
 # Top views from the routed top, one corner a session, with the channel's
 # views of the same corner for its copies; the slow one also writes the abstract
-HANDOFF_VIEWS_pimc_top = $(TOP)/6_final.odb $(TOP)/6_final.spef \
+HANDOFF_VIEWS_pimc_top = $(HANDOFF_FROM_pimc_top)/6_final.odb $(HANDOFF_FROM_pimc_top)/6_final.spef \
   $(call src,scripts/handoff_views.tcl flow/common/corners.tcl flow/common/setup.tcl flow/pimc_top/setup.tcl \
   constraints/pimc_top.func.sdc) $(CHANNEL_VIEWS)/pimc_channel.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(CHANNEL_VIEWS)/pimc_channel_$(corner).lib) $(CHANNEL)/reports/6_final_clocks.txt
 
 $(HANDOFF)/pimc_top/pimc_top_%.lib: $(HANDOFF_VIEWS_pimc_top)
 	@mkdir -p $(@D) $(HANDOFF_LOGS)/pimc_top
-	env FLOW_LEVEL=pimc_top FLOW_RESULTS=$(TOP) FLOW_VIEW_CORNER=$* HANDOFF_OUT=$(@D) \
+	env FLOW_LEVEL=pimc_top FLOW_RESULTS=$(HANDOFF_FROM_pimc_top) FLOW_VIEW_CORNER=$* HANDOFF_OUT=$(@D) \
 	  HANDOFF_WORK=$(HANDOFF_LOGS)/pimc_top HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  $(PNR) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_LOGS)/pimc_top/views_$*.log
 
 $(HANDOFF)/pimc_top/pimc_top.lef: $(HANDOFF)/pimc_top/pimc_top_SS.lib
 
 # Netlists with and without the physical cells, and the parasitics, from one session
-$(HANDOFF)/%_physical.v $(HANDOFF)/%.v $(HANDOFF)/%.spef: $(BUILD)/$$(*F)/6_final.odb \
+$(HANDOFF)/%_physical.v $(HANDOFF)/%.v $(HANDOFF)/%.spef: $$(HANDOFF_FROM_$$(*F))/6_final.odb \
     $(call src,scripts/handoff_netlist.tcl flow/common/setup.tcl) $$(call src,flow/$$(*F)/setup.tcl) \
     $$(VIEWS_$$(*F))
 	@mkdir -p $(@D) $(HANDOFF_LOGS)/$(*F)
-	env FLOW_LEVEL=$(*F) FLOW_RESULTS=$(BUILD)/$(*F) HANDOFF_OUT=$(@D) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	env FLOW_LEVEL=$(*F) FLOW_RESULTS=$(HANDOFF_FROM_$(*F)) HANDOFF_OUT=$(@D) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  $(PNR) scripts/handoff_netlist.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(*F)/netlist.log
 
 # Sign-off report and its summary. Only a sign-off run writes the report.
@@ -80,9 +84,10 @@ $(HANDOFF)/%/signoff_report.json: $(HANDOFF_SIGNOFF)/%/report.json
 	cp $< $@
 
 $(HANDOFF)/%/signoff_summary.txt: $(HANDOFF_SIGNOFF)/%/report.json $(call src,scripts/handoff_summary.py) \
-    $(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds constraints/%.func.sdc constraints/%.shift.sdc
+    $$(HANDOFF_FROM_$$*)/6_final.def $$(HANDOFF_FROM_$$*)/6_final.gds constraints/%.func.sdc constraints/%.shift.sdc
 	@mkdir -p $(@D)
-	python3 scripts/handoff_summary.py --report $< --log "$(HANDOFF_SIGNOFF_LOG_$*)" --build $(BUILD) --out $@
+	python3 scripts/handoff_summary.py --report $< --log "$(HANDOFF_SIGNOFF_LOG_$*)" --build $(BUILD) \
+	  --layout $(HANDOFF_FROM_$*) --out $@
 
 # Contents and caveats of each level's folder
 $(HANDOFF)/%/README.rst: $$(call handoff_files,$$*) $(call src,scripts/handoff_readme.py)

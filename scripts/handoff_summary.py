@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--log", default="")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--layout", default="", help="the folder of the judged layout, build/LEVEL by default")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -75,7 +76,9 @@ def main():
     # Compare the layout and constraints that sign-off judged with the current ones
     provenance = []
     for path, digest in sorted(report["inputs"].items()):
-        if path.startswith(f"build/{level}/"):
+        if arguments.layout and path.startswith(arguments.layout.rstrip("/") + "/"):
+            current = path
+        elif path.startswith(f"build/{level}/"):
             current = os.path.join(arguments.build, path[len("build/"):])
         elif path.startswith(f"constraints/{level}."):
             current = path
