@@ -222,7 +222,7 @@ check-flow-top-final: $(TOP)/6_final.odb
 CI = $(BUILD)/ci
 CI_JOBS = 8
 CI_EARLY_JOBS = 4
-CI_STEPS = model function flow early check-flow equivalence floorplan
+CI_STEPS = model function flow early check-flow equivalence floorplan eco
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-early-channel ci-early-top
 
@@ -277,6 +277,15 @@ ci-equivalence:
 
 ci-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan
+
+# The release 1.1 ECO on the routed top: its patch, bench, layout change and equivalence
+ci-eco:
+	@mkdir -p $(CI)
+	$(MAKE) --no-print-directory eco
+	python3 -m pytest -q $(ECO_TREE)/model
+	signoff run -j $(CI_JOBS) signoff/pimc_top_eco.toml --only lock,design,bench,frozen,equiv \
+	  --out $(CI)/signoff_eco 2>&1 | tee $(CI)/signoff_eco.log
+	$(call signoff_verdict,$(CI)/signoff_eco.log,PARTIAL)
 
 # The project's own checks of the targets that sign-off does not measure, on
 # each level's last data. Every corner and mode runs, and a miss fails the target.
@@ -365,3 +374,4 @@ signoff: all views-channel
 	$(MAKE) --no-print-directory -k own-checks scan-sim-channel scan-sim-top || status=1; \
 	exit $$status
 include handoff.mk
+include eco/eco.mk
