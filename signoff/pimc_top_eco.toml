@@ -9,16 +9,21 @@ synth = "build/eco/pimc_top/1_synth.v"
 def = "build/eco/pimc_top/6_final.def"
 gds = "build/eco/pimc_top/6_final.gds"
 
-# The released layout keeps its ports, pins, outline, placement and clock tree
+# The change is in the metal alone: the released layout keeps its ports,
+# pins, outline, clock tree and every cell, fill included, in its place, and
+# the cell pins and rails on M1 and the supply straps on M8 and M9 are untouched
 [frozen]
 start = "build/pimc_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["M1", "M8", "M9"]
 
-# One AND gate carries the change, and the repair may add up to three cells
-# for it. A released cell is never moved, removed or resized.
+# One pin of the REFINE accept gate moves from memory_busy's net to
+# unit_busy's, which the released netlist already holds, so no cell is added,
+# removed, moved or resized, and the router wires those two nets again and
+# no other
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 0
 
 [[goal]]
 figure = "cells_removed"
@@ -32,8 +37,6 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The gate's two input nets and its output, and up to three nets for the
-# repair's cells; a wider rip-up would show the router disturbing the release
 [[goal]]
 figure = "nets_rerouted"
-max = 6
+max = 2
