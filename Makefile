@@ -362,9 +362,11 @@ picture: $(TOP)/6_final.def
 	  PICTURE_PNG=doc/images/pimc_top.png PICTURE_WIDTH=1200 $(KLAYOUT) -zz -r scripts/layout_picture.py
 
 # Whole sign-off: both levels rebuilt to GDS, the channel judged first, then
-# the top, then the project's own checks. A failure stops nothing that follows,
-# so that every report is written, and the target fails at the end. A release
-# is judged with SIGNOFF_FLAGS=--release, under which no item may be open.
+# the top, then the project's own checks, and then the ECO of release 1.1 on
+# the routed top with its own sign-off and checks. A failure stops nothing
+# that follows, so that every report is written, and the target fails at the
+# end. A release is judged with SIGNOFF_FLAGS=--release, under which no item
+# may be open.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: all views-channel
@@ -372,6 +374,7 @@ signoff: all views-channel
 	signoff run $(SIGNOFF_FLAGS) signoff/pimc_channel.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/pimc_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks scan-sim-channel scan-sim-top || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 include handoff.mk
 include eco/eco.mk
