@@ -209,10 +209,11 @@ After                  Access                            First legal
 ``rst_n``              TX and RX streams                 slot 0: ready is high from the tenth ``clk_smp_out``
                                                          rising edge, the 42nd ``clk_core`` edge, and the
                                                          sample taken at the eleventh is sample 0
-``rst_n``              ``COEF``, and ``CMD`` bits 0      once ``STATUS`` bit 2 reads 0: the store clear takes
-                       to 2                              97 ``clk_half`` cycles, to about the 232nd
+``rst_n``              ``COEF``, ``REFINE`` reads, and   once ``STATUS`` bit 2 reads 0: the store clear takes
+                       ``CMD`` bits 0 to 2               97 ``clk_half`` cycles, to about the 232nd
                                                          ``clk_core`` edge; earlier accesses return SLVERR
-``rst_n``              ``REFINE``                        once ``STATUS`` bit 2 reads 0, as above
+                                                         (release 1.0: an earlier ``REFINE`` read returns
+                                                         OKAY with data that need not be the addressed word)
 ``rst_n``              ``SUMS``                          from the first transfer; a read waits by itself for
                                                          the channels' clear and returns 0
 ``rst_n``              ``ID``, ``CTRL``, ``STATUS``,     from the first transfer

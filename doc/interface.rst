@@ -221,14 +221,20 @@ Notes on the fields:
   part is one register for the whole store. It stays after the write to +4
   and is cleared by either reset. A read returns the word in the store, not
   the held I part.
-* ``COEF`` reads and writes return SLVERR while any command of the
-  refinement unit is busy, the store clear after ``rst_n`` included.
+* ``COEF`` reads and writes and ``REFINE`` reads return SLVERR while any
+  command of the refinement unit is busy, the store clear after ``rst_n``
+  included. A ``REFINE`` read is refused exactly when a ``STATUS`` read
+  accepted at the same edge shows bit 0, 1 or 2. A refused read returns 0.
 * ``SUMS`` reads fetch the word from the channel each time and never return
   SLVERR.
-* ``CAPTURE`` and ``REFINE`` return SLVERR while a capture or refinement is
-  busy. Do not read ``REFINE`` while ``STATUS`` shows a load (bit 2), the
-  store clear after ``rst_n`` included: such a read returns OKAY with data
-  that need not be the addressed word.
+* ``CAPTURE`` reads return SLVERR while a capture or refinement is busy.
+* The two halves of a ``REFINE`` word are read separately. If a refinement
+  runs between the two reads, they come from different refinements, so read
+  ``STATUS`` before and after them when you need a whole word.
+* Release 1.0 refuses ``REFINE`` reads only while a capture or refinement is
+  busy. On that release do not read ``REFINE`` while ``STATUS`` shows a load
+  (bit 2), the store clear after ``rst_n`` included, since such a read returns
+  OKAY with data that need not be the addressed word.
 
 Requests that meet
 ------------------
@@ -265,7 +271,14 @@ during a window                                         shift ``mu`` is taken at
 ``LAGS`` or ``CTRL.sweeps`` write during a refinement   the running refinement keeps the values it took at
                                                         its start; the channels take new lags at once
 a command while another runs                            SLVERR, dropped (see ``CMD``)
-``COEF`` access while a command runs                    SLVERR, nothing written
+``COEF`` access or ``REFINE`` read while a command      SLVERR, and a write changes nothing
+runs, the store clear after ``rst_n`` included
+``CMD`` load (bit 2) and ``REFINE`` reads               a read accepted at the edge of the write returns the
+                                                        addressed word, reads from the next edge until
+                                                        ``STATUS`` bit 2 clears return SLVERR, and the first
+                                                        read after that returns the addressed word (release
+                                                        1.0: OKAY throughout, the data during the load not
+                                                        always the addressed word)
 capture writing and a ``CAPTURE`` read                  SLVERR while the capture or refinement is busy
 read and write of one accumulator macro address         never in one cycle: a read-back never shares a cycle
                                                         with a write

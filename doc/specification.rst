@@ -249,7 +249,15 @@ its new set at its own address-23 write, up to about 40 slots apart.
 
 After ``rst_n`` the refinement unit clears the coefficient store, which takes
 97 ``clk_half`` cycles. Meanwhile ``STATUS`` shows the load as busy, and
-commands and coefficient-store accesses are refused.
+commands, coefficient-store accesses and reads of the refinement memory are
+refused.
+
+The register block reaches the refinement memory and the coefficient store
+only while the refinement unit is idle, so reads of either are refused while
+any of its commands runs, a load and the store clear included
+(*Geocronite-PIMC interface*, Requests that meet). Release 1.0 refuses
+refinement-memory reads only during a capture or refinement, and a read
+during a load returns data that need not be the addressed word.
 
 Clocking
 --------
