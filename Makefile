@@ -335,14 +335,18 @@ SIM_BENCH_divider = divider_phase
 OWN_SIM = env SIM_RUN='$(SCAN_SIM_RUN)' python3 scripts/run_sim.py --models $(wildcard rtl/models/*.sv) \
   --libraries $(CELL_LIBS_SS)
 
+# The RTL of these simulations, which a patched copy may stand in for
+SIM_RTL ?= $(RTL_pimc_top)
+SIM_RTL_BESIDE_CHANNEL ?= $(COMMON_RTL) $(TOP_RTL)
+
 .PHONY: reset-sim divider-sim
 
 reset-sim divider-sim: %-sim:
 	@mkdir -p $(CHECKS)/sim
 	@status=0; bench="--bench scripts/$(SIM_BENCH_$*)_tb.sv --top $(SIM_BENCH_$*)_tb"; \
-	$(OWN_SIM) $$bench --view rtl --work $(CHECKS)/sim/$*_rtl --sources $(RTL_pimc_top) || status=1; \
+	$(OWN_SIM) $$bench --view rtl --work $(CHECKS)/sim/$*_rtl --sources $(SIM_RTL) || status=1; \
 	$(OWN_SIM) $$bench --view "channel netlist" --work $(CHECKS)/sim/$*_channel_netlist \
-	  --sources $(COMMON_RTL) $(TOP_RTL) $(CHANNEL)/6_final.v --define CHANNEL_NETLIST || status=1; \
+	  --sources $(SIM_RTL_BESIDE_CHANNEL) $(CHANNEL)/6_final.v --define CHANNEL_NETLIST || status=1; \
 	if [ -e $(TOP)/6_final.v ]; then \
 	  $(OWN_SIM) $$bench --view netlists --work $(CHECKS)/sim/$*_netlists \
 	    --sources $(TOP)/6_final.v $(CHANNEL)/6_final.v --define CHANNEL_NETLIST TOP_NETLIST || status=1; \

@@ -66,10 +66,12 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
+# The sources that the layout stages read are left as they are, so that
+# the sub-make finds the released levels up to date
 eco-checks: $(ECO)/scan_sim/pimc_top/netlist.v
 	$(MAKE) --no-print-directory -k own-checks scan-sim-channel scan-sim-top TOP=$(ECO_TOP) CHECKS=$(ECO)/checks \
-	  SCAN_SIM=$(ECO)/scan_sim COMMON_RTL="$(addprefix $(ECO_TREE)/,$(COMMON_RTL))" \
-	  CHANNEL_RTL="$(addprefix $(ECO_TREE)/,$(CHANNEL_RTL))" TOP_RTL="$(addprefix $(ECO_TREE)/,$(TOP_RTL))"
+	  SCAN_SIM=$(ECO)/scan_sim SIM_RTL="$(ECO_RTL)" \
+	  SIM_RTL_BESIDE_CHANNEL="$(addprefix $(ECO_TREE)/,$(COMMON_RTL) $(TOP_RTL))"
 
 # Hand-off views of the ECO'd top, as for the release, from its own sign-off run
 handoff-eco:
