@@ -81,3 +81,37 @@ handoff-eco:
 check-handoff-eco:
 	$(MAKE) --no-print-directory -k check-handoff-abstract-pimc_top check-handoff-netlist-pimc_top \
 	  HANDOFF=$(ECO)/handoff HANDOFF_FROM_pimc_top=$(ECO_TOP)
+
+# The release 1.1 bench's refine_load run on the released RTL, where it must
+# fail, and on the patched RTL, where it must pass. The C++ is compiled
+# without optimization, since the bench's largest function takes the
+# compiler most of an hour at -O1.
+VERILATOR ?= verilator
+ECO_BENCH = $(ECO)/bench
+ECO_BENCH_FLAGS = --binary --timing --timescale 1ns/1ps --top-module pimc_tb -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+  --output-groups 4 --output-split-cfuncs 1000 --build-jobs 4 -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+  -DFUNCTIONAL -DUNIT_DELAY=
+ECO_BENCH_CELLS = $(foreach group,AO INVBUF SEQ,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
+ECO_BENCH_RTL_release = $(RTL_pimc_top)
+ECO_BENCH_RTL_patched = $(ECO_RTL)
+
+.PHONY: eco-bench-compare
+
+eco-bench-compare: $(ECO_TREE)/.patched
+	@mkdir -p $(ECO_BENCH)
+	@status=0; for rtl in release patched; do \
+	  sources="$(ECO_BENCH_RTL_release)"; [ $$rtl = patched ] && sources="$(ECO_BENCH_RTL_patched)"; \
+	  echo "Building the release 1.1 bench on the $$rtl RTL"; \
+	  $(VERILATOR) $(ECO_BENCH_FLAGS) --Mdir $(ECO_BENCH)/$$rtl $(ECO_BENCH_CELLS) $(wildcard rtl/models/*.sv) $$sources \
+	    $(ECO_TREE)/tb/pimc_tb.sv > $(ECO_BENCH)/$$rtl.build.log 2>&1 \
+	    || { tail -n 20 $(ECO_BENCH)/$$rtl.build.log; echo "FAIL the bench did not build on the $$rtl RTL"; exit 1; }; \
+	  $(ECO_BENCH)/$$rtl/Vpimc_tb +verilator+seed+1 +test=refine_load +period_ns=0.7092 > $(ECO_BENCH)/$$rtl.log 2>&1; \
+	  verdict=$$(grep '^BENCH ' $(ECO_BENCH)/$$rtl.log | tail -n 1); \
+	  echo "refine_load on the $$rtl RTL: $${verdict:-no verdict}"; \
+	  grep -m 3 '^MISMATCH' $(ECO_BENCH)/$$rtl.log || true; \
+	  case $$rtl:$$verdict in \
+	    "release:BENCH FAIL"*|"patched:BENCH PASS"*) ;; \
+	    *) echo "FAIL refine_load on the $$rtl RTL should end BENCH $$([ $$rtl = release ] && echo FAIL || echo PASS)"; status=1;; \
+	  esac; \
+	done; exit $$status
