@@ -245,3 +245,139 @@ Findings
      - Testbench saturation run beyond 512 full-scale dumps, checking the
        saturated sums, the flag and its clear.
      - Run: bench ``saturation`` passes after 513 full-scale windows.
+
+Release 1.1 findings
+--------------------
+
+The change of release 1.1 (``REFINE`` reads refused while ``STATUS`` shows a
+load) and the plan for its ECO were reviewed the same way, against the
+specification, the interface and the released RTL and netlist. The review
+ran beside the first layout script, which added a gate and was rewritten
+after rows R19 and R20. Each row below is a case that failed or that the
+documents left open. W is the ``clk_half_out`` edge at which a ``CMD`` load
+write is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 27 17 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R18
+     - The plan's bench found the first cycle after a load by polling
+       ``STATUS``, but reads are accepted only every 4 to 6 edges, so a poll
+       that sees bit 2 clear is 1 to 6 edges past the end. On release 1.0 a
+       read at W+2 to W+100 returns the previous word read from that macro,
+       so a check that reads one address twice, or reads before any
+       refinement, passes on release 1.0.
+     - High
+     - A load from one divider phase lasts the same number of edges each
+       time. The bench repeats the load and finds the edges where bit 2
+       rises and falls with single ``STATUS`` reads at chosen edges, then
+       reads ``REFINE`` at the last edge that shows the load and the first
+       that does not, after a refinement whose 768 words the model gives,
+       each read at a fresh word with a nonzero half.
+     - Bench run ``refine_load`` of release 1.1 (``eco/release_1_1.patch``).
+     - See ``runs/eco_1_1.rst``.
+   * - R19
+     - The plan added an OR of the three ``STATUS`` bit 2 terms and an
+       AND-NOT into the accept term. The patch's new term equals the
+       existing ``unit_busy`` term by term, and the released netlist already
+       holds it inverted (net ``_07511_``), so those gates rebuild what is
+       there and add a gate level.
+     - Medium
+     - The patch accepts a ``REFINE`` read on ``!unit_busy``, as a ``COEF``
+       read is accepted. The ECO moves pin A of the accept gate ``_41683_``
+       from ``_07494_`` (``memory_busy`` inverted) to ``_07511_``, in the
+       metal alone.
+     - Sign-off ``equiv`` and ``rtl`` of the ECO'd top against the patched
+       RTL, and ``frozen`` with its figures.
+     - Fixed: 0 cells added, 2 nets routed again (``runs/eco_1_1.rst``).
+   * - R20
+     - The plan started the ECO before fill and filled again, so that every
+       fill cell would count as added and the base layers could not be kept.
+     - Medium
+     - The ECO starts from the released final database with its fill, and
+       the ECO's configuration keeps the base layers and the wiring on M1,
+       M8 and M9.
+     - Sign-off ``frozen`` (``base_layers``, ``layers``).
+     - Fixed.
+   * - R21
+     - The incremental router could move clock wires beside the AXI4-Lite
+       port registers, whose skew to the mean of ``clk_half`` is 59.2 ps of
+       70.9 ps, and ``clock_tree`` in ``[frozen]`` compares cells, not wires.
+     - Medium
+     - Only the two changed nets lose their wires, and a goal bounds the
+       nets routed again at 2, so a clock net routed again fails the goal.
+     - Sign-off ``frozen`` (``nets_rerouted``), ``goals`` and ``clocks``.
+     - Fixed: 2 nets routed again.
+   * - R22
+     - A configuration named ``pimc_top`` writes its reports to
+       ``build/signoff/pimc_top`` unless it is given another folder, over the
+       reports of release 1.0. Another name would leave the locked limits of
+       the top unjudged by the lock check.
+     - High
+     - The ECO's configuration keeps the name ``pimc_top``, so that the lock
+       check judges the locked limits, and ``make signoff-eco`` always runs
+       it with ``--out build/eco/signoff/pimc_top``.
+     - Sign-off ``lock`` of the ECO's configuration (2 of 2 items).
+     - Fixed.
+   * - R23
+     - A configuration that read the project's ``design.json`` would judge
+       the ECO'd netlist against the unpatched RTL and run the old bench.
+     - Medium
+     - ``make eco`` writes ``build/eco/design.json`` from the patched copy,
+       and ``files.synth`` is the patched RTL synthesized again.
+     - Sign-off ``rtl``, ``equiv`` and ``bench`` of the ECO'd top.
+     - Fixed.
+   * - R24
+     - ``make signoff`` rebuilt release 1.0 alone, and the plan named no
+       hand-off views of release 1.1.
+     - Medium
+     - ``make signoff`` also builds and judges the ECO, and ``make
+       handoff-eco`` and ``make check-handoff-eco`` write and check the
+       top's views of release 1.1.
+     - The runs in ``runs/eco_1_1.rst``.
+     - Fixed.
+   * - R25
+     - The interface gives ``rst_n`` a minimum of 16 ``clk_core`` cycles but
+       no minimum for ``s_axil_aresetn``, so a bench case "at the minimum"
+       of that reset was undecided, and two ``rst_n`` cases of the bench
+       hold the reset for 9 and 13 cycles.
+     - Medium
+     - The bench of release 1.1 adds a case of exactly 16 cycles for each
+       reset and keeps the shorter ``rst_n`` cases as probes, which
+       ``tb/README.rst`` names as outside the specification.
+     - Bench run ``resets`` of release 1.1.
+     - See ``runs/eco_1_1.rst``.
+   * - R26
+     - The interface told you that a ``REFINE`` read during a load returns
+       OKAY, against its own rule that an access to a busy memory returns
+       SLVERR, and the specification listed only commands and
+       coefficient-store accesses as refused during the store clear.
+     - Medium
+     - The interface, the specification and the integration notes state
+       release 1.1's behaviour and name release 1.0's.
+     - The bench run ``refine_load``.
+     - Fixed.
+   * - R27
+     - A ``REFINE`` word is read in two halves. A refinement between the two
+       reads gives an I part of one solution and a Q part of the next, both
+       with OKAY. This is older than the ECO.
+     - Low
+     - The interface says so and tells you to read ``STATUS`` before and
+       after.
+     - Not tested.
+     - Documented.
+   * - R28
+     - A read accepted at W returns the addressed word with one cycle to
+       spare, because the load command is registered one cycle after the
+       request and the refinement unit leaves idle at W+3.
+     - Low
+     - The bench reads ``REFINE`` at W with a fresh word.
+     - Bench run ``refine_load``.
+     - Covered.

@@ -28,3 +28,5 @@ top_port_skew_eco,pimc_top,5_2_route,-9.2,-55.2,,0,,,uncommitted port insertion 
 top_port_skew_eco,pimc_top,6_final,2.1,0.0,12.6,0,0,107468,166fb5d on the layout of 392533c (ECO stage again)
 signoff_channel,pimc_channel,signoff,5.3,0.0,11.9,0,0,15135,166fb5d clean clone with --release
 signoff_top,pimc_top,signoff,8.6,0.0,12.4,0,0,,166fb5d clean clone with --release
+eco_1_1,pimc_top,6_final,2.1,0.0,12.6,0,0,107468,37c57c0 functional ECO on the layout of 166fb5d (pin move)
+signoff_top_eco,pimc_top,signoff,8.6,0.0,12.4,0,0,,37c57c0 release 1.1 with --release
