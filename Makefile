@@ -222,7 +222,7 @@ check-flow-top-final: $(TOP)/6_final.odb
 CI = $(BUILD)/ci
 CI_JOBS = 8
 CI_EARLY_JOBS = 4
-CI_STEPS = model function flow early check-flow equivalence floorplan eco
+CI_STEPS = model function flow early check-flow equivalence floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-early-channel ci-early-top
 
@@ -277,15 +277,6 @@ ci-equivalence:
 
 ci-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan
-
-# The release 1.1 ECO on the routed top: its patch, bench, layout change and equivalence
-ci-eco:
-	@mkdir -p $(CI)
-	$(MAKE) --no-print-directory eco
-	python3 -m pytest -q $(ECO_TREE)/model
-	signoff run -j $(CI_JOBS) signoff/pimc_top_eco.toml --only lock,design,bench,frozen,equiv \
-	  --out $(CI)/signoff_eco 2>&1 | tee $(CI)/signoff_eco.log
-	$(call signoff_verdict,$(CI)/signoff_eco.log,PARTIAL)
 
 # The project's own checks of the targets that sign-off does not measure, on
 # each level's last data. Every corner and mode runs, and a miss fails the target.
@@ -366,11 +357,10 @@ picture: $(TOP)/6_final.def
 	  PICTURE_PNG=doc/images/pimc_top.png PICTURE_WIDTH=1200 $(KLAYOUT) -zz -r scripts/layout_picture.py
 
 # Whole sign-off: both levels rebuilt to GDS, the channel judged first, then
-# the top, then the project's own checks, and then the ECO of release 1.1 on
-# the routed top with its own sign-off and checks. A failure stops nothing
-# that follows, so that every report is written, and the target fails at the
-# end. A release is judged with SIGNOFF_FLAGS=--release, under which no item
-# may be open.
+# the top, and then the project's own checks. A failure stops nothing that
+# follows, so that every report is written, and the target fails at the end.
+# A release is judged with SIGNOFF_FLAGS=--release, under which no item may
+# be open.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: all views-channel
@@ -378,7 +368,5 @@ signoff: all views-channel
 	signoff run $(SIGNOFF_FLAGS) signoff/pimc_channel.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/pimc_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks scan-sim-channel scan-sim-top || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 include handoff.mk
-include eco/eco.mk

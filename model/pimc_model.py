@@ -464,6 +464,26 @@ def refine_words(gram, xcorr, solutions):
     return words
 
 
+OKAY = 0
+SLVERR = 2
+
+
+def refine_read(words, address, status):
+    """Return (response, data) of a REFINE read at a byte address from 0x8000.
+
+    status is STATUS as a read at the same edge returns it. While bit 0, 1 or
+    2 shows a command of the refinement unit, the store clear included, the
+    read is refused with SLVERR and data 0.
+    """
+    offset = address - 0x8000
+    if offset < 0 or offset >= 8 * len(words) or offset % 4:
+        raise ValueError(f"no REFINE word at {address:#x}")
+    if status & 0x7:
+        return SLVERR, 0
+    value = words[offset // 8][(offset // 4) % 2]
+    return OKAY, value & 0xFFFFFFFF
+
+
 def refine_memory(gram, xcorr, solutions):
     """Return the three refinement macros as 256 words of 64 bits each."""
     macros = [[0] * 256 for _ in range(3)]

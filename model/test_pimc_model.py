@@ -444,6 +444,18 @@ def test_top_refine_loads_every_channel():
         assert model.channels[c].coefs == result[2][c]
 
 
+def test_refine_read_refused_while_a_command_runs():
+    words = [(w - 384, 1000 * w) for w in range(768)]
+    assert pm.refine_read(words, 0x8000 + 8 * 5, 0x0) == (pm.OKAY, (5 - 384) & 0xFFFFFFFF)
+    assert pm.refine_read(words, 0x8000 + 8 * 767 + 4, 0x0) == (pm.OKAY, 767000)
+    for status in (0x1, 0x2, 0x4, 0x7, 0xFF0C):
+        assert pm.refine_read(words, 0x8000 + 8 * 5, status) == (pm.SLVERR, 0)
+    assert pm.refine_read(words, 0x8000, 0xFF08) == (pm.OKAY, (-384) & 0xFFFFFFFF)
+    for address in (0x7FFC, 0x9800, 0x8002):
+        with pytest.raises(ValueError):
+            pm.refine_read(words, address, 0)
+
+
 def test_lanes_range():
     assert pm.lags_for(16) == 8
     assert pm.lags_for(48) == 24

@@ -51,7 +51,7 @@ Before and after
 ----------------
 
 Flow figures at SS and FF, from ``reports/6_final_scenes.txt`` of the
-release and of the ECO (commit CHANGE_COMMIT), and sign-off figures from the
+release and of the ECO (commit 37c57c0), and sign-off figures from the
 release's run and the ECO's:
 
 =====================================  ==================  ==================
