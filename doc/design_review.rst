@@ -381,3 +381,128 @@ write is accepted.
      - The bench reads ``REFINE`` at W with a fresh word.
      - Bench run ``refine_load``.
      - Covered.
+   * - R29
+     - The power recovery plan put the top's new SRAM clock gates on the
+       ``clk_half`` gate's output net, which the top's tree script leaves
+       unbuffered for the forwarded clock's gate, because it told gates
+       apart by cell type. The SRAM pins would have hung off the divider's
+       gate without a tree, and the placement latency of the generator's
+       gates would have been set on them too.
+     - High
+     - The top's tree and placement scripts tell the clock generator's gates
+       by instance (``u_clock_gen``); the SRAM gates are built behind the
+       ``clk_half`` register feed.
+     - Top clock tree report, electrical check and sign-off ``clocks``.
+     - Open until the 1.2 layout is judged.
+   * - R30
+     - The plan gave no rule for balancing the new gates. A gated leaf one
+       gate delay late turns the short ring-to-shadow paths of the
+       correlator (5,200 ends) into hold repair, and the macro inputs
+       need 50 ps of hold.
+     - Medium
+     - The tree builder balances through the gates; the gated sinks must
+       keep the channel's 20 ps tree target.
+     - Skew script on every cross-ratio pair, hold pad counts before and
+       after, sign-off ``slack``.
+     - Open until the 1.2 layout is judged.
+   * - R31
+     - No check measured the clock arrival at the macros' pins, which the
+       gates of the plan move.
+     - Medium
+     - The 1.2 run record reports each gated macro pin's arrival at SS and
+       FF against the insertion limits.
+     - Run record of release 1.2.
+     - Open.
+   * - R32
+     - The top's skew to the channels (104.4 of 120 ps) and the port
+       registers' skew (67.0 of 70.9 ps in the flow) leave little room,
+       and gating most of the channel's ``clk_half`` registers could move
+       its ``clk_half`` mean.
+     - Medium
+     - The top's targets follow the channel's views; the skew is measured
+       again on the 1.2 layout.
+     - Skew script across the hierarchy, sign-off ``clocks`` of the top.
+     - Open until the 1.2 layout is judged.
+   * - R33
+     - The plan's shadow-chain gate needed three rules it did not state:
+       the load edge must be enabled by ``load_copy`` itself, the shift
+       count must restart on every window (``window_valid``), not on the
+       dump's start, which a clear can cancel while the coefficient update
+       still drains the chains, and the counter needs a reset.
+     - High
+     - The gate's enable is ``load_copy`` or a nonzero count; the count
+       reloads on ``window_valid`` at the load decode and on
+       ``clk_half``'s reset.
+     - The locked bench (``load_track``, ``resets``, ``saturation`` and the
+       streaming runs) on RTL and both netlists, and ``equiv`` and ``rtl``.
+     - Fixed in the RTL; covered when sign-off passes.
+   * - R34
+     - With the shadow chains gated, their registers would keep their
+       power-up state until the first load, where release 1.1's chains
+       settle within 35 edges.
+     - Medium
+     - The gates stay open during ``clk_half``'s reset and for 36 edges
+       after it, so from reset on the chains match release 1.1.
+     - Four-state reset simulation on RTL and both netlists.
+     - Fixed in the RTL; covered when the own checks pass.
+   * - R35
+     - A gate enable stuck high changes power only, so no testbench run
+       can catch it as a mutant, and the channel's control mutants stand
+       at 16 of 20 against a bar of 14.
+     - Medium
+     - The mutant bars are judged on the new RTL before layout. The power
+       goals on each level's netlist stand as the detector of a stuck gate.
+     - Sign-off ``mutants`` at both levels; ``power_mw`` goals.
+     - Open.
+   * - R36
+     - The plan claimed about 1 mW for the hold pad trim; the top's 4,911
+       pads take 0.194 mW in all.
+     - Low
+     - The plan now gives about 0.1 mW and keeps the trim for the pads the
+       gates make unnecessary, judged in every mode and corner and by flat
+       timing.
+     - Run record of release 1.2, flat timing, sign-off ``slack``.
+     - Fixed in the plan.
+   * - R37
+     - The plan named 14 shadow gates; the RTL has four lane groups per
+       half, so eight.
+     - Low
+     - Corrected to eight.
+     - Gate count of the synthesized channel.
+     - Fixed.
+   * - R38
+     - The plan said the SRAM gate's check replaces the SRAM's enable
+       setup; both checks remain, and every SRAM input is timed to the
+       gated pin.
+     - Low
+     - Corrected in the plan.
+     - Sign-off ``slack`` on the SRAM pins.
+     - Fixed in the plan.
+   * - R39
+     - The plan left out other registers that hold in the ``workload``
+       run (the top's refinement registers, about 1.5 mW, and the
+       coefficient update's queue, 0.43 mW), and stated no bar for the
+       ``refine`` run, in which the SRAM gates are open and the top's VSS
+       drop stood at 2.42% of 2.5%.
+     - Low
+     - Listed as left out with their gains. The ``refine`` run's power and
+       IR drop are recorded before and after, and a drop over the limit is
+       a finding.
+     - Sign-off ``power`` and ``ir`` on the ``refine`` activity.
+     - Open.
+   * - R40
+     - New gated subtrees add scan hops between clock subtrees, and the
+       shift counter can hold any value at scan exit.
+     - Low
+     - The counter counts down to zero and stops; shift-mode hold is judged
+       at every corner.
+     - Sign-off shift-mode hold, scan shift simulation through 40 chains.
+     - Open until the 1.2 layout is judged.
+   * - R41
+     - The plan's step names clashed with this table's rows, and the
+       specification did not list the new gates.
+     - Low
+     - Steps renamed P1 to P4; the specification's Clocking section lists
+       every data clock gate.
+     - Document review.
+     - Fixed.
