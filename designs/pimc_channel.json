@@ -76,7 +76,8 @@
       "+test=gaps",
       "+test=saturation",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=refine_load"
     ]
   },
   "spec": "doc/specification.rst",

@@ -145,3 +145,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement, so the RTL has no scan path and its scan_out is tied low"
+
+# Release 1.2 power recovery: 10% under release 1.1's 60.78 mW, on the
+# workload run at TT (Power recovery plan, release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 54.7

@@ -5,3 +5,9 @@ design = "design.json"
 synth = "build/pimc_top/1_synth.v"
 def = "build/pimc_top/6_final.def"
 gds = "build/pimc_top/6_final.gds"
+
+# Release 1.2 power recovery: 11.7% under release 1.1's 305.89 mW with four
+# channels, on the workload run at TT (Power recovery plan, release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 270

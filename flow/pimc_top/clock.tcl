@@ -147,7 +147,8 @@ foreach gate [list $half_gate $smp_gate] name {half smp} {
   set register_loads {}
   foreach pin [get_pins -of_objects [get_nets [$gate_net getName]] -filter "direction == input"] {
     set inst [$block findInst [get_name [get_property $pin instance]]]
-    if {[drives_port $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[drives_port $inst] || ([string match u_clock_gen.* [$inst getName]]
+        && [string match ICG* [[$inst getMaster] getName]])} {
       continue
     }
     if {$pin in $port_pins} {

@@ -67,7 +67,8 @@ proc place_clock_latency {} {
   set registers [expr {$::trunk_insertion + $::channel_insertion - $::register_lead}]
   set_clock_latency $registers [all_registers -clock_pins]
   set_clock_latency [expr {$::trunk_insertion + $::channel_insertion}] [get_pins u_ch*/clk_core]
-  set_clock_latency $::gate_insertion [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+  set_clock_latency $::gate_insertion [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+    -filter "name == CLK && full_name =~ u_clock_gen.*"]
   set port_pins [get_pins -hierarchical u_axil_port.*/CLK]
   foreach start [get_fanin -to [get_ports -filter "direction == output" s_axil_*] -startpoints_only] {
     set clock_pin [get_pins -quiet [get_name [get_property $start instance]]/CLK]

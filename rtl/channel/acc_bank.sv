@@ -5,6 +5,7 @@ module acc_bank #(
 ) (
   input  logic                         clk_half,
   input  logic                         half_rst_n,
+  input  logic                         scan_mode,
   input  logic [1:0]                   phase,
   input  logic [5:0]                   slot_count,
   input  logic                         window_valid,
@@ -296,13 +297,32 @@ module acc_bank #(
   assign busy = dump_active | add_valid | write_enable | clear_active | clear_pending;
 
   // Accumulator macros
+  // Each clock pin passes only the edges on which its port is enabled. The macros charge
+  // their clock energy on every edge, and a dump enables them on about 35 of 128.
   for (genvar m = 0; m < 3; m++) begin : g_macro
+    logic read_clock;
+    logic write_clock;
+
+    clock_gate u_read_gate (
+      .clk         (clk_half),
+      .enable      (read_enable[m]),
+      .test_enable (scan_mode),
+      .gated_clk   (read_clock)
+    );
+
+    clock_gate u_write_gate (
+      .clk         (clk_half),
+      .enable      (write_enable),
+      .test_enable (scan_mode),
+      .gated_clk   (write_clock)
+    );
+
     regfile_64x64 u_sums (
-      .wclk  (clk_half),
+      .wclk  (write_clock),
       .wen   (write_enable),
       .waddr (write_address),
       .wdata (write_data[m]),
-      .rclk  (clk_half),
+      .rclk  (read_clock),
       .ren   (read_enable[m]),
       .raddr (read_address[m]),
       .rdata (read_data[m])

@@ -144,6 +144,7 @@ module pimc_channel #(
     .clk_core            (clk_core),
     .clk_half            (clk_half),
     .clk_smp             (clk_smp),
+    .half_rst_n          (half_rst_n),
     .smp_rst_n           (smp_rst_n),
     .scan_mode           (scan_mode),
     .phase               (phase),
@@ -163,6 +164,7 @@ module pimc_channel #(
   ) u_acc_bank (
     .clk_half       (clk_half),
     .half_rst_n     (half_rst_n),
+    .scan_mode      (scan_mode),
     .phase          (phase),
     .slot_count     (slot_count),
     .window_valid   (window_valid),

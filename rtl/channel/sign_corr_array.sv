@@ -6,6 +6,7 @@ module sign_corr_array #(
   input  logic                         clk_core,
   input  logic                         clk_half,
   input  logic                         clk_smp,
+  input  logic                         half_rst_n,
   input  logic                         smp_rst_n,
   input  logic                         scan_mode,
   input  logic [1:0]                   phase,
@@ -26,12 +27,14 @@ module sign_corr_array #(
   localparam int LINE        = LAGS + 3;
   localparam int WORD_WIDTH  = 2 * PART_WIDTH + 2;
   localparam int LOW         = PART_WIDTH / 2;
+  localparam int SHIFTS      = (WORDS + 2) / 3 + 1;
 
   logic                       capture_clock;
   logic                       sweep_clock;
   logic [1:0][7:0]            capture;
   logic [1:0][LINE-1:0][7:0]  line;
   logic [WORD_WIDTH-1:0]      shadow_words [WORDS];
+  logic [5:0]                 shift_count;
 
   // Capture the sign copies, A for terms 0 to 3 and B for terms 4 to 7, on the edge where the
   // phase steps from 1 to 2
@@ -65,6 +68,20 @@ module sign_corr_array #(
       for (int h = 0; h < 2; h++) begin
         line[h] <= {line[h][LINE-2:0], capture[h]};
       end
+    end
+  end
+
+  // Count the shadow chains' shifts after a load, and after reset
+  // A dump reads the chains for 34 shifts, and after 35 they hold their head constants. The
+  // gates stay open for 35 shifts, so from reset on the chains hold what free-running chains
+  // would, and are clocked on about 36 of a window's 128 half-rate edges.
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      shift_count <= 6'(SHIFTS);
+    end else if (window_valid && (slot_count == 6'd4) && (phase == 2'd3)) begin
+      shift_count <= 6'(SHIFTS);
+    end else if (shift_count != 6'd0) begin
+      shift_count <= shift_count - 6'd1;
     end
   end
 
@@ -115,6 +132,16 @@ module sign_corr_array #(
 
           logic [3:0][WORD_WIDTH-1:0] chain_in;
           logic [3:0][WORD_WIDTH-1:0] shadow;
+          logic                       shadow_clock;
+
+          // Clock the lane's shadow registers at a load and while the chains shift
+          // One gate a lane keeps the tree behind it as shallow as behind the other data gates.
+          clock_gate u_shadow_gate (
+            .clk         (clk_half),
+            .enable      (load_copy | (shift_count != 6'd0)),
+            .test_enable (scan_mode),
+            .gated_clk   (shadow_clock)
+          );
 
           // Link each word to word v + 3 of the same macro
           // Word v is held inverted when v div 3 is odd, so neighbours on a chain alternate and
@@ -137,7 +164,7 @@ module sign_corr_array #(
             .INVERT_EVEN (COUNT_EVEN < COUNT_ODD)
           ) u_lane (
             .clk_core        (clk_core),
-            .clk_half        (clk_half),
+            .clk_half        (shadow_clock),
             .sum_term        (~sum_copy),
             .difference_term (~difference_copy),
             .signs           (line[h][J+3]),

@@ -2,6 +2,7 @@
 module capture_buffer (
   input  logic         clk_half,
   input  logic         rst_half_n,
+  input  logic         scan_mode,
   input  logic         slot_first,
   input  logic [127:0] tx_data,
   input  logic [127:0] rx_data,
@@ -59,12 +60,13 @@ module capture_buffer (
     end
 
     sram_256x128 u_sram (
-      .clk   (clk_half),
-      .ce    (write_here || bus_here || rd_en[k]),
-      .we    (write_here),
-      .addr  (address),
-      .wdata (write_data),
-      .rdata (rd_data[128*k +: 128])
+      .clk       (clk_half),
+      .scan_mode (scan_mode),
+      .ce        (write_here || bus_here || rd_en[k]),
+      .we        (write_here),
+      .addr      (address),
+      .wdata     (write_data),
+      .rdata     (rd_data[128*k +: 128])
     );
   end
 

@@ -4,6 +4,7 @@ module ls_refine #(
 ) (
   input  logic         clk_half,
   input  logic         rst_half_n,
+  input  logic         scan_mode,
   input  logic         cmd_capture,
   input  logic         cmd_refine,
   input  logic         cmd_load,
@@ -1022,12 +1023,13 @@ module ls_refine #(
 
   for (genvar k = 0; k < 3; k++) begin : g_refine_memory
     sram_256x64 u_sram (
-      .clk   (clk_half),
-      .ce    (idle ? (ref_bus_en && (ref_bus_addr[9:8] == 2'(k))) : ref_request_ce[k]),
-      .we    (!idle && ref_request_we),
-      .addr  (idle ? ref_bus_addr[7:0] : ref_request_addr),
-      .wdata (ref_request_wdata),
-      .rdata (ref_rdata[k])
+      .clk       (clk_half),
+      .scan_mode (scan_mode),
+      .ce        (idle ? (ref_bus_en && (ref_bus_addr[9:8] == 2'(k))) : ref_request_ce[k]),
+      .we        (!idle && ref_request_we),
+      .addr      (idle ? ref_bus_addr[7:0] : ref_request_addr),
+      .wdata     (ref_request_wdata),
+      .rdata     (ref_rdata[k])
     );
   end
 
@@ -1043,12 +1045,13 @@ module ls_refine #(
   assign ref_bus_rdata = ref_read_data;
 
   sram_128x64 u_store (
-    .clk   (clk_half),
-    .ce    (idle ? coef_bus_en : store_request_ce),
-    .we    (idle ? coef_bus_we : store_request_we),
-    .addr  (idle ? coef_bus_addr : store_request_addr),
-    .wdata (idle ? coef_bus_wdata : store_request_wdata),
-    .rdata (store_rdata)
+    .clk       (clk_half),
+    .scan_mode (scan_mode),
+    .ce        (idle ? coef_bus_en : store_request_ce),
+    .we        (idle ? coef_bus_we : store_request_we),
+    .addr      (idle ? coef_bus_addr : store_request_addr),
+    .wdata     (idle ? coef_bus_wdata : store_request_wdata),
+    .rdata     (store_rdata)
   );
 
   assign coef_bus_rdata = store_rdata;

@@ -273,6 +273,7 @@ module pimc_top (
   capture_buffer u_capture_buffer (
     .clk_half     (clk_half),
     .rst_half_n   (rst_half_n),
+    .scan_mode    (scan_mode),
     .slot_first   (slot_first),
     .tx_data      (tx_data),
     .rx_data      (rx_capture),
@@ -291,6 +292,7 @@ module pimc_top (
   ) u_ls_refine (
     .clk_half       (clk_half),
     .rst_half_n     (rst_half_n),
+    .scan_mode      (scan_mode),
     .cmd_capture    (cmd_capture),
     .cmd_refine     (cmd_refine),
     .cmd_load       (cmd_load),
