@@ -56,6 +56,12 @@ if {$setup_misses + $hold_misses > 0 || $clock_step} {
     set joined_nets [trim_hold_padding {*}$eco_trim_hold]
   }
 
+  # Take out the hold pads that no mode or corner needs, where the level asks for it
+  if {[info exists eco_trim_surplus]} {
+    source flow/common/trim_hold.tcl
+    lappend joined_nets {*}[trim_hold_surplus {*}$eco_trim_surplus]
+  }
+
   # Legalize only the new and resized cells, and then release the cells locked
   # for it, or every locked cell where the level sets eco_release_locked
   set held {}
@@ -103,6 +109,38 @@ if {$setup_misses + $hold_misses > 0 || $clock_step} {
   detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
   check_placement
+
+  # Put pads back behind the ends that the routed wires leave under the hold
+  # margin, since the trim judged the joined nets on estimated wires
+  if {[info exists eco_trim_surplus]} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+      global_route -start_incremental
+      set placed [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+      set restored [trim_hold_restore [lindex $eco_trim_surplus 2]]
+      if {[llength $restored] == 0} {
+        global_route -end_incremental
+        break
+      }
+      foreach name $restored {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      foreach inst $placed {
+        $inst setPlacementStatus LOCKED
+      }
+      detailed_placement
+      foreach inst $placed {
+        $inst setPlacementStatus PLACED
+      }
+      global_route -end_incremental
+      detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+      check_placement
+    }
+  }
 }
 
 # Swap SLVT cells with setup slack to LVT, where the level limits its share

@@ -101,6 +101,10 @@ proc eco_clock_step {} {
 # Take back hold pads on paths under 5 ps of setup at SS where hold keeps 10 ps
 set eco_trim_hold {SS 5 10}
 
+# Take out hold pads that keep the 10 ps margin without them in every mode and
+# corner, where setup keeps 5 ps at SS
+set eco_trim_surplus {SS 5 10}
+
 # Keep the top's own SLVT share under the specification's 28%: swap cells with
 # over 60 ps of setup slack to LVT, 150 at a time, down to 27%
 set eco_slvt_limit {27.0 60 150}
