@@ -16,7 +16,7 @@ pimc_channel,timed_endpoints,86208
 pimc_channel,wire_length_um,416473
 pimc_top,bench_rx_latency_smp,6
 pimc_top,bench_stream_rate_pct,100
-pimc_top,cell_area_um2,6966.22
+pimc_top,cell_area_um2,6800.96
 pimc_top,core_area_um2,162925
 pimc_top,die_area_um2,164770
 pimc_top,excepted_endpoints,3848
@@ -25,7 +25,7 @@ pimc_top,hold_slack_ns,0.012391
 pimc_top,max_delays_ns,5.7092
 pimc_top,multicycles,10
 pimc_top,period_ns,0.7092
-pimc_top,power_mw,305.896
+pimc_top,power_mw,236.677
 pimc_top,setup_slack_ns,0.008575
 pimc_top,synth_cells,34848
 pimc_top,timed_endpoints,24440
