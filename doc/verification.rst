@@ -144,39 +144,41 @@ first core edge after that, all ten divided clocks must fire together.
 Last results
 ------------
 
-These runs are those of release 1.0: ``make signoff`` in a clean clone of
-commit ``166fb5d`` ran them after both levels' sign-off
-(``runs/release_1_0.rst``). They read the channel as routed at commit
-``89f5d85`` and the top of commit ``392533c`` with the ECO stage of commit
-``166fb5d``, both rebuilt in the clone equal byte for byte.
+These runs are those of release 1.2: ``make own-checks``,
+``scan-sim-channel`` and ``scan-sim-top`` in a clean clone of commit
+``5db415c`` built with ``build/`` empty, beside both levels' sign-off. The
+layouts are those of commit ``b4bfe10``, equal byte for byte to the
+working build's. Release 1.0's runs are in ``runs/release_1_0.rst``.
 
 =====================  ========================================================  ========================
 Check                  Figures                                                   Result
 =====================  ========================================================  ========================
-Clock tree, channel    SS: skew 12.8 to -16.7 ps over 215,342 pairs, every       pass
-                       clock pair within 16.7 ps; insertion ``clk_core`` 327.2
-                       to 343.0 ps, ``clk_half`` 328.5 to 344.4 ps, ``clk_smp``
-                       325.8 to 333.8 ps. FF: skew 12.7 to -13.8 ps; insertion
-                       at most 204.1, 201.7 and 199.8 ps
-Clock tree, top        SS: channel pairs 12.8 to -16.7 ps, top to channel 105.5  pass
-                       to -84.4 ps over 8,676 pairs; insertion through the
-                       hierarchy at most 591.7 ps (``clk_core``) and 593.1 ps
-                       (divided), channel registers at most 340.5 ps from their
-                       pin, AXI4-Lite port registers 459.5 to 464.4 ps. FF: top
-                       to channel 83.5 to -72.6 ps
+Clock tree, channel    SS: skew 14.5 to -13.9 ps over 215,433 pairs; insertion   pass
+                       ``clk_core`` 330.6 to 342.3 ps, ``clk_half`` 330.9 to
+                       349.7 ps, ``clk_smp`` 327.2 to 336.1 ps. FF: skew 10.9
+                       to -9.3 ps; insertion at most 205.0 and 206.0 ps
+Clock tree, top        SS: channel pairs 14.5 to -13.9 ps, top to channel 80.3   pass
+                       to -76.2 ps over 8,676 pairs; insertion through the
+                       hierarchy at most 589.9 ps (``clk_core``) and 597.2 ps
+                       (divided), channel registers at most 345.9 ps from their
+                       pin, AXI4-Lite port registers 464.7 to 474.0 ps. FF: top
+                       to channel 72.9 to -71.6 ps
 Flat timing            every interface and path group meets in both modes at     pass
-                       SS and FF; ``clk_core`` hold inside the channels +12.4
-                       ps at FF
-Outline                channel utilization 61.84% at the floorplan and 67.74%    pass
-                       routed, outline 1.397; die 1.938, plain channels 10.368
-                       um
-SLVT share             channel 16.81%, top 23.04%, whole block 17.67%            pass
+                       SS and FF; hold at FF +10.1 ps at the least
+Outline                channel utilization 61.88% at the floorplan and 68.53%    pass
+                       routed, outline 1.397; plain channels 10.368 um
+SLVT share             channel 19.90%, top 21.89%, whole block 20.15%            pass
 Scan shift simulation  all 8 channel chains and all 40 chains of the top         pass
 Reset simulation       13 control outputs known on the RTL, on the top's RTL     pass
                        with the channel's netlist, and on both final netlists
 Divider simulation     five divider pairs in phase after reset and after scan    pass
                        exit, on the same three views
 =====================  ========================================================  ========================
+
+The AXI4-Lite port registers' latest clock, 474.0 ps, is 4 ps later than
+the plan's 470 ps; the check's limit is the 765 ps of the hierarchy, and
+sign-off's setup on the ``s_axil_*`` outputs judges what the later clock
+costs.
 
 The flat timing reads the timer's settings from ``tools/timer_settings.tcl``
 before its libraries. The timer's default joint model of a gate's inputs
