@@ -393,7 +393,10 @@ write is accepted.
        by instance (``u_clock_gen``); the SRAM gates are built behind the
        ``clk_half`` register feed.
      - Top clock tree report, electrical check and sign-off ``clocks``.
-     - Open until the 1.2 layout is judged.
+     - Fixed: a first tree left ``u_clock_gen.slot_first`` unbuffered at
+       461.7 ps of slew, since all of the generator's cells were skipped;
+       only its gates are now. Covered by the project's clock tree check of
+       release 1.2.
    * - R30
      - The plan gave no rule for balancing the new gates. A gated leaf one
        gate delay late turns the short ring-to-shadow paths of the
@@ -404,7 +407,10 @@ write is accepted.
        keep the channel's 20 ps tree target.
      - Skew script on every cross-ratio pair, hold pad counts before and
        after, sign-off ``slack``.
-     - Open until the 1.2 layout is judged.
+     - One gate per lane group took the channel's tree from 367-379 to
+       414-421 ps; one gate per lane keeps it at 363-375 ps. Skew 14.5 ps
+       at most; the ring-to-shadow paths took about 1,600 more hold pads
+       (``runs/power_1_2.rst``).
    * - R31
      - No check measured the clock arrival at the macros' pins, which the
        gates of the plan move.
@@ -412,7 +418,9 @@ write is accepted.
      - The 1.2 run record reports each gated macro pin's arrival at SS and
        FF against the insertion limits.
      - Run record of release 1.2.
-     - Open.
+     - Partly covered: the top's clock tree check includes the SRAM pins
+       (latest 540.4 ps, limit 765 ps); the register files' gated pins
+       are timed by sign-off's ``slack`` but not reported on their own.
    * - R32
      - The top's skew to the channels (104.4 of 120 ps) and the port
        registers' skew (67.0 of 70.9 ps in the flow) leave little room,
@@ -422,7 +430,7 @@ write is accepted.
      - The top's targets follow the channel's views; the skew is measured
        again on the 1.2 layout.
      - Skew script across the hierarchy, sign-off ``clocks`` of the top.
-     - Open until the 1.2 layout is judged.
+     - Covered: top to channel +80.3 / -76.2 ps at SS.
    * - R33
      - The plan's shadow-chain gate needed three rules it did not state:
        the load edge must be enabled by ``load_copy`` itself, the shift
@@ -453,7 +461,10 @@ write is accepted.
      - The mutant bars are judged on the new RTL before layout. The power
        goals on each level's netlist stand as the detector of a stuck gate.
      - Sign-off ``mutants`` at both levels; ``power_mw`` goals.
-     - Open.
+     - Bars met (channel 29 of 30 and 16 of 20, top 27 of 30 and 16 of
+       20). Top survivor 8 is a shift-count bit in a gate enable; the
+       locked testbench does not check the dump's last addresses against
+       it. Listed in the README.
    * - R36
      - The plan claimed about 1 mW for the hold pad trim; the top's 4,911
        pads take 0.194 mW in all.
@@ -489,7 +500,7 @@ write is accepted.
        IR drop are recorded before and after, and a drop over the limit is
        a finding.
      - Sign-off ``power`` and ``ir`` on the ``refine`` activity.
-     - Open.
+     - Recorded in ``runs/power_1_2.rst``.
    * - R40
      - New gated subtrees add scan hops between clock subtrees, and the
        shift counter can hold any value at scan exit.
@@ -497,7 +508,8 @@ write is accepted.
      - The counter counts down to zero and stops; shift-mode hold is judged
        at every corner.
      - Sign-off shift-mode hold, scan shift simulation through 40 chains.
-     - Open until the 1.2 layout is judged.
+     - Covered: scan shift through all 40 chains passes; shift-mode hold
+       meets in the channel's sign-off.
    * - R41
      - The plan's step names clashed with this table's rows, and the
        specification did not list the new gates.
