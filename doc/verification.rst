@@ -148,7 +148,10 @@ These runs are those of release 1.2: ``make own-checks``,
 ``scan-sim-channel`` and ``scan-sim-top`` in a clean clone of commit
 ``5db415c`` built with ``build/`` empty, beside both levels' sign-off. The
 layouts are those of commit ``b4bfe10``, equal byte for byte to the
-working build's. Release 1.0's runs are in ``runs/release_1_0.rst``.
+working build's. ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of commit ``2c35d2b``, which keeps that layout, ran the same checks again
+with the same figures to the last digit printed (``runs/release_1_2.rst``).
+Release 1.0's runs are in ``runs/release_1_0.rst``.
 
 =====================  ========================================================  ========================
 Check                  Figures                                                   Result

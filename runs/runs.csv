@@ -30,3 +30,6 @@ signoff_channel,pimc_channel,signoff,5.3,0.0,11.9,0,0,15135,166fb5d clean clone 
 signoff_top,pimc_top,signoff,8.6,0.0,12.4,0,0,,166fb5d clean clone with --release
 eco_1_1,pimc_top,6_final,2.1,0.0,12.6,0,0,107468,37c57c0 functional ECO on the layout of 166fb5d (pin move)
 signoff_top_eco,pimc_top,signoff,8.6,0.0,12.4,0,0,,37c57c0 release 1.1 with --release
+power_1_2_channel,pimc_channel,signoff,2.4,0.0,11.1,0,0,15311,5c9453a clean clone with --release (layout of b4bfe10)
+release_1_2_channel,pimc_channel,signoff,2.4,0.0,11.1,0,0,15311,2c35d2b clean clone with make signoff --release
+release_1_2_top,pimc_top,signoff,15.9,0.0,4.0,0,0,,2c35d2b clean clone with make signoff --release
