@@ -87,6 +87,34 @@ channel's extra hold pads sit on the short paths from the ring registers on
 ``clk_core`` into the gated shadow registers; they take 0.155 mW in all,
 no more than release 1.1's pads.
 
+Timing and IR drop on the ``workload`` run
+------------------------------------------
+
+Sign-off figures of release 1.1 (``runs/release_1_0.rst``,
+``runs/eco_1_1.rst``; the ECO left the channel and these top figures
+unchanged) and of the release 1.2 run (``runs/release_1_2.rst``, a clean
+clone of commit 2c35d2b). Hold is the least over both modes and every
+corner; the flow's figures are its last reports.
+
+===============================================  ==============  ==============
+Figure                                           Release 1.1     Release 1.2
+===============================================  ==============  ==============
+Channel setup at SS, sign-off / flow             +5.3 / +1.2 ps  +2.4 / -0.1 ps
+Channel hold, sign-off                           +11.9 ps        +11.1 ps
+Channel static IR drop, VDD                      0.247%          0.183%
+Top setup at SS, sign-off / flow                 +8.6 / +2.1 ps  +15.9 / +13.4 ps
+Top hold, sign-off                               +12.4 ps        +4.0 ps
+Top hold at FF in func mode, sign-off            +12.4 ps        +8.4 ps
+Top static IR drop, VDD / VSS                    1.55% / 2.42%   0.98% / 1.88%
+Port skew of ``clk_half`` at SS                  59.2 ps         52.9 ps
+===============================================  ==============  ==============
+
+The top's least hold in release 1.2 is in shift mode at FF, a TX input
+into its ingress register; the trim kept 10 ps in the flow's scenes, and
+the gap to sign-off's figure was not traced. Release 1.1's channel flow
+figure is the run table's for the channel layout of commit 89f5d85, whose
+cell area and sign-off figures equal release 1.0's clean-clone run.
+
 The ``refine`` run
 ------------------
 
