@@ -66,12 +66,12 @@ Cells, clock tree and hold pads
 ===============================================  ==============  ==============
 Figure                                           Release 1.1     Release 1.2
 ===============================================  ==============  ==============
-Channel standard cells after synthesis           69,559          69,652
+Channel standard cells after synthesis           69,559          69,649
 Channel clock gates                              54              86
 Channel hold pads                                5,069           6,710
 Channel cell area (sign-off)                     14,351 um2      14,528 um2
 Channel wire length (sign-off)                   396,265 um      416,473 um
-Top's own standard cells after synthesis         34,848          34,689
+Top's own standard cells after synthesis         34,783          34,677
 Top's own hold pads                              4,911           2,441
 Top's own cell area (sign-off)                   6,966 um2       6,801 um2
 Channel insertion at SS, core / divided (ps)     343.0 / 344.4   342.3 / 349.7
@@ -80,6 +80,8 @@ Top to channel skew at SS, largest pair          +105.5 / -84.4  +80.3 / -76.2
 Insertion through both levels, core / divided    591.7 / 593.1   589.9 / 597.2
 ===============================================  ==============  ==============
 
+Cell counts after synthesis are sign-off's ``synth_cells``, standard cells
+only; the synthesis report's totals also count the macro instances.
 The clock figures are the largest values of the project's clock tree check
 on each layout
 (release 1.2: ``make own-checks`` on the layout of commit b4bfe10). The
