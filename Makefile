@@ -302,6 +302,15 @@ check-clock-tree-channel check-clock-tree-top: check-clock-tree-%:
 	    $(PNR) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/pimc_$*/clock_tree_$$corner.log || status=1; \
 	done; exit $$status
 
+# Probe: clock arrival at each macro clock pin behind its gate, at each level and corner
+.PHONY: probe-macro-clock-pins
+probe-macro-clock-pins:
+	@mkdir -p $(CHECKS)/pimc_channel $(CHECKS)/pimc_top
+	status=0; for level in channel top; do for corner in $(CHECK_CORNERS); do \
+	  $(CHECK_TIMING) CHECK_LEVEL=pimc_$$level CHECK_MODE=func CHECK_CORNER=$$corner CHECK_REPORTS=$(CHECKS)/pimc_$$level \
+	    $(PNR) scripts/probe_macro_clock_pins.tcl 2>&1 | tee $(CHECKS)/pimc_$$level/macro_clock_pins_$$corner.log || status=1; \
+	done; done; exit $$status
+
 flat-timing:
 	@mkdir -p $(CHECKS)/pimc_top
 	status=0; for mode in func shift; do for corner in $(CHECK_CORNERS); do \

@@ -418,9 +418,11 @@ write is accepted.
      - The 1.2 run record reports each gated macro pin's arrival at SS and
        FF against the insertion limits.
      - Run record of release 1.2.
-     - Partly covered: the top's clock tree check includes the SRAM pins
-       (latest 540.4 ps, limit 765 ps); the register files' gated pins
-       are timed by sign-off's ``slack`` but not reported on their own.
+     - Covered: ``make probe-macro-clock-pins`` on the release 1.2
+       layout gives the late arrival at every gated macro clock pin, the
+       register files at 374.6 ps at most in the channel (limit 450) and
+       640.5 ps through the hierarchy (765), the top's SRAMs at 581.5 ps
+       (765), at SS; FF is earlier (``runs/power_1_2.rst``).
    * - R32
      - The top's skew to the channels (104.4 of 120 ps) and the port
        registers' skew (67.0 of 70.9 ps in the flow) leave little room,
@@ -443,7 +445,9 @@ write is accepted.
        ``clk_half``'s reset.
      - The locked bench (``load_track``, ``resets``, ``saturation`` and the
        streaming runs) on RTL and both netlists, and ``equiv`` and ``rtl``.
-     - Fixed in the RTL; covered when sign-off passes.
+     - Fixed in the RTL. Covered: the release 1.2 run passes the locked
+       bench, ``equiv`` and ``rtl`` at both levels
+       (``runs/release_1_2.rst``).
    * - R34
      - With the shadow chains gated, their registers would keep their
        power-up state until the first load, where release 1.1's chains
@@ -452,7 +456,8 @@ write is accepted.
      - The gates stay open during ``clk_half``'s reset and for 36 edges
        after it, so from reset on the chains match release 1.1.
      - Four-state reset simulation on RTL and both netlists.
-     - Fixed in the RTL; covered when the own checks pass.
+     - Fixed in the RTL. Covered: the reset simulation passes on the RTL
+       and both netlists in the release 1.2 run (``runs/release_1_2.rst``).
    * - R35
      - A gate enable stuck high changes power only, so no testbench run
        can catch it as a mutant, and the channel's control mutants stand
@@ -509,7 +514,9 @@ write is accepted.
        at every corner.
      - Sign-off shift-mode hold, scan shift simulation through 40 chains.
      - Covered: scan shift through all 40 chains passes; shift-mode hold
-       meets in the channel's sign-off.
+       meets in both levels' sign-off at every corner, +11.1 ps in the
+       channel and +4.0 ps at the top (FF), the top's the thinnest
+       (``runs/release_1_2.rst``).
    * - R41
      - The plan's step names clashed with this table's rows, and the
        specification did not list the new gates.

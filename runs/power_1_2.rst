@@ -89,6 +89,29 @@ channel's extra hold pads sit on the short paths from the ring registers on
 ``clk_core`` into the gated shadow registers; they take 0.155 mW in all,
 no more than release 1.1's pads.
 
+Clock arrival at the gated macro clock pins
+-------------------------------------------
+
+The project's clock tree check measures registers and leaves the macros
+out, so a probe (``make probe-macro-clock-pins``,
+``scripts/probe_macro_clock_pins.tcl``) lists the early and late clock
+arrival at every macro clock pin behind its gate, in func mode, with the
+insertion limit of its clock. It ran on the clean build of commit 2c35d2b
+(the release 1.2 layout). Every pin is on ``clk_half``:
+
+==============================================  ==============  ==============  ======
+Pins, late arrival (ps)                         SS              FF              Limit
+==============================================  ==============  ==============  ======
+Channel register files, ``rclk`` and ``wclk``   367.5 to 374.6  214.9 to 220.5  450
+The same through the hierarchy, four copies     621.0 to 640.5  373.3 to 389.3  765
+Top SRAMs, ``clk``                              572.8 to 581.5  318.2 to 325.2  765
+==============================================  ==============  ==============  ======
+
+All 6 and 32 pins are within their limits at both corners. The probe
+was seen to fail once on a bad input: with the channel's ``clk_half``
+limit set to 370 ps in a scratch copy, it reported two register file pins
+over and exited 1.
+
 Timing and IR drop on the ``workload`` run
 ------------------------------------------
 
