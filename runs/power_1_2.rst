@@ -135,8 +135,9 @@ Port skew of ``clk_half`` at SS                  59.2 ps         52.9 ps
 ===============================================  ==============  ==============
 
 The top's least hold in release 1.2 is in shift mode at FF, a TX input
-into its ingress register; the trim kept 10 ps in the flow's scenes, and
-the gap to sign-off's figure was not traced. Release 1.1's channel flow
+into its ingress register; the trim kept 10 ps in the flow's scenes, on
+the flow's own extraction, whose wires there carry more capacitance than
+sign-off's (``runs/release_1_2.rst``). Release 1.1's channel flow
 figure is the run table's for the channel layout of commit 89f5d85, whose
 cell area and sign-off figures equal release 1.0's clean-clone run.
 

@@ -71,10 +71,21 @@ and from the channel's::
 Margins that this run shows thin: the channel's setup at SS (+2.4 ps, the
 RX input into the capture tap, as in releases 1.0 and 1.1) and the top's
 shift-mode hold at FF (+4.0 ps, a TX input port into its ingress register,
-where the flow's last report gave +11.6 ps for ``scan_clk`` at FF; the gap
-between the two figures was not traced). Release
+where the flow's last report gave +11.6 ps for ``scan_clk`` at FF). Release
 1.0's top had +12.4 ps of hold in sign-off; the hold pad trim
-(``runs/hold_trim_1_2.rst``) kept a 10 ps margin in the flow's scenes only.
+(``runs/hold_trim_1_2.rst``) kept a 10 ps margin in the flow's scenes, on
+the flow's own extraction.
+
+The gap comes from the wires. ``scripts/probe_parasitics_hold.tcl`` read the
+routed top of this clone as the ECO stage times it and reported the path
+into ``u_tx_ingress.tx_data[29]$_DFF_P_/D`` in the shift scene at FF: +14.02
+ps on the flow's own extraction and +4.11 ps on sign-off's FF parasitics
+(``build/signoff/pimc_top/parasitics/FF.spef``), against sign-off's +4.04
+ps. Sign-off's wires on the five buffered nets behind the port carry 10 to
+19% less capacitance (5.95 against 6.87 fF on the first), so the data
+arrive 7.6 ps earlier, and the capture clock arrives 2.2 ps later. Sign-off
+notes that one set of RC rules serves its slow and fast corners. With a
+missing SPEF file the probe fails (exit 1).
 
 Own checks and hand-off
 -----------------------
