@@ -222,7 +222,7 @@ check-flow-top-final: $(TOP)/6_final.odb
 CI = $(BUILD)/ci
 CI_JOBS = 8
 CI_EARLY_JOBS = 4
-CI_STEPS = model function flow early check-flow equivalence floorplan
+CI_STEPS = model function shadow flow early check-flow equivalence floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-early-channel ci-early-top
 
@@ -255,6 +255,9 @@ ci-function:
 	signoff run -j $(CI_JOBS) signoff/pimc_top.toml --only lock,design,bench,mutants,coverage \
 	  --out $(CI)/signoff_top_function 2>&1 | tee $(CI)/signoff_top_function.log
 	$(call signoff_verdict,$(CI)/signoff_top_function.log,PARTIAL|OPEN)
+
+ci-shadow:
+	$(MAKE) --no-print-directory shadow-gate-sim
 
 ci-flow:
 	$(MAKE) --no-print-directory all views-channel
@@ -291,7 +294,7 @@ CHECK_TIMING = env CHECK_CHANNEL_NETLIST=$(CHANNEL)/6_final.v CHECK_CHANNEL_SPEF
 .PHONY: own-checks check-clock-tree check-clock-tree-channel check-clock-tree-top flat-timing check-outline check-slvt
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock-tree flat-timing check-outline check-slvt reset-sim divider-sim
+	$(MAKE) --no-print-directory -k check-clock-tree flat-timing check-outline check-slvt reset-sim divider-sim shadow-gate-sim
 
 check-clock-tree: check-clock-tree-channel check-clock-tree-top
 
@@ -301,6 +304,34 @@ check-clock-tree-channel check-clock-tree-top: check-clock-tree-%:
 	  $(CHECK_TIMING) CHECK_LEVEL=pimc_$* CHECK_MODE=func CHECK_CORNER=$$corner CHECK_REPORTS=$(CHECKS)/pimc_$* \
 	    $(PNR) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/pimc_$*/clock_tree_$$corner.log || status=1; \
 	done; exit $$status
+
+# The correlator's gated shadow chains against free-running ones, in RTL
+# simulation: the design's array and a copy with its shadow gates always open
+# must give the same chain heads at every core edge. A copy with bit 1 of the
+# shift count stuck at 0 in the gate enable must fail the same test.
+SHADOW_SIM = $(CHECKS)/sim/shadow_gate
+SHADOW_ENABLE = \.enable      (load_copy | (shift_count != 6'd0)),
+.PHONY: shadow-gate-sim
+shadow-gate-sim:
+	@mkdir -p $(SHADOW_SIM)
+	sed -e 's/^module sign_corr_array /module sign_corr_array_free /' \
+	  -e "s/$(SHADOW_ENABLE)/.enable      (1'b1),/" rtl/channel/sign_corr_array.sv > $(SHADOW_SIM)/sign_corr_array_free.sv
+	sed -e 's/^module sign_corr_array /module sign_corr_array_mutant /' \
+	  -e "s/$(SHADOW_ENABLE)/.enable      (load_copy | ((shift_count \& 6'b111101) != 6'd0)),/" \
+	  rtl/channel/sign_corr_array.sv > $(SHADOW_SIM)/sign_corr_array_mutant.sv
+	@test $$(grep -c "enable      (1'b1)," $(SHADOW_SIM)/sign_corr_array_free.sv) -eq 1 \
+	  || { echo "FAIL shadow gate test: the free-running copy was not written"; exit 1; }
+	@test $$(grep -c "6'b111101" $(SHADOW_SIM)/sign_corr_array_mutant.sv) -eq 1 \
+	  || { echo "FAIL shadow gate test: the mutant copy was not written"; exit 1; }
+	@status=0; bench="--bench scripts/shadow_gate_tb.sv --top shadow_gate_tb"; \
+	$(OWN_SIM) $$bench --view "rtl against free-running chains" --work $(SHADOW_SIM)/design \
+	  --sources $(RTL_pimc_channel) $(SHADOW_SIM)/sign_corr_array_free.sv || status=1; \
+	if $(OWN_SIM) $$bench --view "mutant against free-running chains" --work $(SHADOW_SIM)/mutant \
+	  --sources $(RTL_pimc_channel) $(SHADOW_SIM)/sign_corr_array_free.sv $(SHADOW_SIM)/sign_corr_array_mutant.sv \
+	  --define SHADOW_MUTANT; then \
+	  echo "FAIL shadow gate test: the mutant with shift_count[1] stuck at 0 passed"; status=1; \
+	else echo "Shadow gate test: the mutant with shift_count[1] stuck at 0 failed, as it must"; fi; \
+	echo "Shadow gate test: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 # Probe: clock arrival at each macro clock pin behind its gate, at each level and corner
 .PHONY: probe-macro-clock-pins

@@ -41,6 +41,9 @@ Target                Script                    Measures                        
                                                 an unknown start, in and after reset      reset on; readies and valids low in reset
 ``divider-sim``       ``divider_phase_tb.sv``   the edges of all five divider pairs       every divided edge of every channel on the
                                                 after reset and after scan exit           top's edge of that clock, and no other
+``shadow-gate-sim``   ``shadow_gate_tb.sv``     the correlator's chain heads with its     equal at every core edge from reset on; a
+                                                shadow gates against a copy whose gates   copy with bit 1 of the shift count stuck
+                                                are always open, in RTL simulation        at 0 in the gate enable must differ
 ====================  ========================  ========================================  ============================================
 
 ``make own-checks`` runs them all. The timing scripts share
@@ -131,6 +134,20 @@ It samples every control output in the high and in the low phase of each
 core cycle, because a forwarded clock can be unknown only while ``clk_core``
 is high.
 
+The shadow gate run (``make shadow-gate-sim``, also a CI step) drives two
+correlator arrays of the channel's size (``LANES`` = 26) from the channel's
+clock generator with the same random signs, residuals, slot counts and
+window valids for 24 windows: the design's array, and a copy written by the
+make rule with every shadow gate's enable tied high. The specification's
+Clocking section says that the gated chains hold what free-running ones
+would; every word passes through the chain heads in a dump, so the heads must
+be equal at every falling core edge from the divided reset on. The rule also
+writes a copy with bit 1 of the shift count stuck at 0 in the gate enable,
+which closes the gates for two of the 35 shifts; that copy must fail the same
+run, or the target fails. This mutant survives the locked testbench at the
+top (sign-off's mutant 8), whose runs do not compare the dump's last
+addresses with words that the skipped shifts change.
+
 The divider run samples the top's ``clk_half_out`` and ``clk_smp_out`` and
 each channel's gate outputs in the high phase of every core cycle. After
 reset each channel must start within 80 core cycles and from then on fire on
@@ -176,7 +193,14 @@ Reset simulation       13 control outputs known on the RTL, on the top's RTL    
                        with the channel's netlist, and on both final netlists
 Divider simulation     five divider pairs in phase after reset and after scan    pass
                        exit, on the same three views
+Shadow gate            the design's chain heads equal free-running ones at all   pass
+simulation             6,126 compared core edges (17 windows with a load); the
+                       stuck-bit copy differs at 4,434
 =====================  ========================================================  ========================
+
+The shadow gate simulation was added after release 1.2 and needs only the
+RTL; its figures are from ``make shadow-gate-sim`` in the working tree of
+the commit that added it, whose RTL is release 1.2's.
 
 The AXI4-Lite port registers' latest clock, 474.0 ps, is 4 ps later than
 the plan's 470 ps; the check's limit is the 765 ps of the hierarchy, and
