@@ -225,10 +225,10 @@ After                  Access                            First legal
                                                          channel read-back in flight drains
 =====================  ================================  ====================================================
 
-The ``rst_n`` figures were read from a simulation of the RTL in which
-``rst_n`` rose in the low phase of ``clk_core`` and ``s_axil_aresetn`` was
-already high. ``CAPTURE`` and ``REFINE`` hold what they held before the
-reset, and are undefined after power-up.
+Edges are counted from the first ``clk_core`` rising edge after ``rst_n``
+rises, in either phase of ``clk_core``, with ``s_axil_aresetn`` high.
+``CAPTURE`` and ``REFINE`` hold what they held before the reset, and are
+undefined after power-up and after a shift.
 
 A neighbor that takes its clock from ``clk_smp_out`` or ``clk_half_out`` gets
 no edges while ``rst_n`` is low, so it must be reset by its own means.
@@ -263,8 +263,9 @@ order to enter and leave it:
 dividers of the top and the channels can leave shift out of phase. Hold
 ``scan_clk`` low as well, because the clock mux is a plain logic mux and
 glitches when its select changes under a running clock. ``scan_out`` is low
-while ``scan_mode`` is low. Shifting leaves scan data in every register, so
-assert ``rst_n`` before functional use.
+while ``scan_mode`` is low. Shifting leaves scan data in every register and
+can write every memory, so ``CAPTURE`` and ``REFINE`` are undefined after a
+shift. Assert ``rst_n`` before functional use.
 
 Power grid
 ----------

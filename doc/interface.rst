@@ -133,14 +133,20 @@ Port                Dir    Width    Clock         Function
 
 Read-back words (``acc_rd_addr``): 0 to ``8L - 1`` are the long-term sums
 (word ``v = tL + j``), 192 to 215 are the 24 coefficients in force, each part
-sign-extended from 24 bits. Any other address reads 0. At most one request is
+sign-extended from 24 bits. Words 192 to 215 return the set in force two
+``clk_half`` cycles before ``acc_rd_valid``. Any other address reads 0. At most one request is
 outstanding. A request waits while a dump or a clear uses the macros, and
 while the coefficient update uses the coefficient read path, so its latency
 varies.
 
 ``status`` bits: 0 overflow flag, 1 coefficient-saturation flag, 2 dump or
 clear in progress or pending, 15:3 count of counted windows (wraps, not
-cleared by the clear command). All bits are 0 after reset.
+cleared by the clear command). All bits are 0 in reset, and bit 2 is then set
+while the channel clears its macros. ``status`` is registered on ``clk_smp``.
+The count steps at the edge that ends a counted window's last slot. The
+overflow flag, the coefficient-saturation flag and their clear show within a
+slot of the saturating dump write, of the saturated set coming in force and
+of the clear's start.
 
 Register access
 ---------------
@@ -183,10 +189,12 @@ Offset     Name          Acc   Fields                                           
                                +4                                                           clear
 0x4000     ``CAPTURE``   RO    sample ``m``, path ``p`` at ``0x4000 + 4(8m + p)``;          kept,
                                ``p`` 0 to 3 TX, 4 to 7 RX                                   undefined at
-                                                                                            power-up
+                                                                                            power-up and
+                                                                                            after a shift
 0x8000     ``REFINE``    RO    refinement memory word ``w`` at ``0x8000 + 8w``, I at +0,    kept,
                                Q at +4                                                      undefined at
-                                                                                            power-up
+                                                                                            power-up and
+                                                                                            after a shift
 =========  ============  ====  ===========================================================  =============
 
 The unmapped addresses are 0x0018, 0x001C, 0x0030 to 0x0FFF, 0x1300 to
@@ -208,9 +216,9 @@ Notes on the fields:
   to all channels.
 * ``STATUS`` bits 0 to 2 are set from the cycle after the ``CMD`` write has
   been carried out, so a read of ``STATUS`` after its write response always
-  shows the command. Bit 2 is also set while the store is cleared after
-  ``rst_n`` (97 ``clk_half`` cycles), and for the load that ends a
-  refinement.
+  shows the command. During a refinement bit 1 is set throughout, bit 0
+  during its capture and bit 2 during its load. Bit 2 is also set while the
+  store is cleared after ``rst_n`` (97 ``clk_half`` cycles).
 * ``diag_skip`` is cleared when a refinement starts.
 * ``CH_STAT0`` to ``CH_STAT3`` and ``STATUS`` bits 11:8 and 15:12 are
   sampled from the channels once a slot, so a change inside a channel shows
@@ -223,8 +231,9 @@ Notes on the fields:
   the held I part.
 * ``COEF`` reads and writes and ``REFINE`` reads return SLVERR while any
   command of the refinement unit is busy, the store clear after ``rst_n``
-  included. A ``REFINE`` read is refused exactly when a ``STATUS`` read
-  accepted at the same edge shows bit 0, 1 or 2. A refused read returns 0.
+  included. A ``COEF`` access or a ``REFINE`` read is refused exactly when a
+  ``STATUS`` read accepted at the same edge shows bit 0, 1 or 2. A refused
+  read returns 0.
 * ``SUMS`` reads fetch the word from the channel each time and never return
   SLVERR.
 * ``CAPTURE`` reads return SLVERR while a capture or refinement is busy.
@@ -240,8 +249,10 @@ Requests that meet
 ------------------
 
 AXI4-Lite requests are carried out in the order in which they are accepted.
-A read and a write accepted at the same ``clk_half`` edge are carried out in
-the same cycle, and the table gives the outcome wherever they, or a request
+The channels see a write to ``CTRL``, ``LAGS_LO``, ``LAGS_HI`` or ``CMD`` bit
+3 from the ``clk_half`` edge at which its ``s_axil_bvalid`` rises. A read and
+a write accepted at the same ``clk_half`` edge are carried out in the same
+cycle, and the table gives the outcome wherever they, or a request
 and the block's own work, meet on one register or resource.
 
 ======================================================  ========================================================
@@ -255,8 +266,10 @@ read and write of different registers at one edge       independent, both carrie
 or ``REFINE`` read at one edge                          written; a later read sees the command
 ``CMD`` clear (bit 3) and a ``SUMS`` read at one edge   the clear goes first: a sum word reads 0, a
                                                         coefficient word reads the coefficient in force
-``SUMS`` read while a dump or a clear runs or waits     the read waits, and returns the word after the dump
-                                                        (with the window added) or after the clear (0)
+``SUMS`` read while a dump or a clear runs or waits     the read waits until no dump or clear runs or waits,
+                                                        those that arrive while it waits included, and
+                                                        returns the word after them; clears written back to
+                                                        back hold it until they stop
 ``SUMS`` read while the coefficient update reads the    the read waits for the update
 coefficients in force
 clear by command and a window's dump                    a clear after a window's last slot but before its
@@ -266,8 +279,12 @@ clear by command and a window's dump                    a clear after a window's
 coefficient load and the coefficient update             the load wins: the window open at the switch and a
                                                         pending update are dropped (*Geocronite-PIMC
                                                         specification*, Coefficient load)
-``CTRL`` write of ``corr_en`` or ``track_en``           takes effect at the next window boundary; the step
-during a window                                         shift ``mu`` is taken at the end of each window
+``CTRL`` write of ``corr_en`` or ``track_en``           a window is counted, or used for an update, only if
+during a window                                         the bit is set at the edges that end its first and
+                                                        its last slot, so setting it acts from the next
+                                                        window and clearing it drops the window in progress;
+                                                        the step shift ``mu`` is taken at the end of each
+                                                        window
 ``LAGS`` or ``CTRL.sweeps`` write during a refinement   the running refinement keeps the values it took at
                                                         its start; the channels take new lags at once
 a command while another runs                            SLVERR, dropped (see ``CMD``)

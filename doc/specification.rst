@@ -136,9 +136,10 @@ Correlation windows
 The windows are aligned to a slot counter. Slot 0 is the first slot after
 reset in which ``rx_in_tready`` is high. Window ``w`` covers slots ``64w`` to
 ``64w + 63``. A window is counted only if ``corr_en`` was set in its first
-slot and is still set at its end. ``corr_en`` takes effect at the next window
-boundary. The channel samples ``corr_en`` and ``track_en`` at the ``clk_smp``
-edges that end a window's first and its last slot.
+slot and is still set at its end. The channel samples ``corr_en`` and
+``track_en`` at the ``clk_smp`` edges that end a window's first and its last
+slot, so setting ``corr_en`` acts from the next window and clearing it drops
+the window in progress.
 
 For every term ``t`` and lag index ``j`` the window's partial sum is
 
@@ -184,9 +185,12 @@ Coefficient load
 A load writes 24 words into a shadow set in the channel (``coef_addr`` 0 to
 23, one per ``clk_half`` cycle). The write to address 23 switches the whole
 shadow set into the canceller at the next slot boundary, for every tap at
-once. A window that was open when the switch took effect is not used for an
-update, and a pending update from the window before it is dropped, so a load
-always wins over an update. Addresses 24 to 31 are ignored.
+once. The first RX sample corrected with the new set is the last one taken on
+``rx_in`` at or before the ``clk_half`` edge that takes the address-23 write.
+The window that holds that sample is not used for an update, and a pending
+update from the window before it is dropped, so a load always wins over an
+update. A shadow word keeps its value, 0 after reset, until a load writes it.
+Addresses 24 to 31 are ignored.
 
 Capture
 -------
@@ -245,7 +249,9 @@ Words          Content
 After the last sweep, the solutions are written to the coefficient store
 (word ``24c + i``, each part sign-extended to 32 bits) and loaded into all
 four channels. The channels are loaded one after another, so each switches in
-its new set at its own address-23 write, up to about 40 slots apart.
+its new set at its own address-23 write, up to about 40 slots apart. The last
+channel takes its address-23 write at the ``clk_half`` edge from which
+``STATUS`` reads show bit 2 clear, and switches at the next slot boundary.
 
 After ``rst_n`` the refinement unit clears the coefficient store, which takes
 97 ``clk_half`` cycles. Meanwhile ``STATUS`` shows the load as busy, and
@@ -370,7 +376,9 @@ While ``rst_n`` is low, ``rx_out_tdata`` is 0. After ``rst_n`` rises it is
 domain in reset until then, because its sequence and the channels' are both
 fixed, and holds ``rx_out_tdata`` at 0 with it. From power-up the dividers'
 state is unknown, so a channel's divided registers may take their reset only
-after its gates restart, which is after ``rst_n`` rises.
+after its gates restart, which is after ``rst_n`` rises. With the top's
+sequence, the channel's slot 0 begins at the 24th ``clk_core`` edge after
+``rst_core_n`` rises.
 The capture buffer and the refinement memory are not cleared by any reset.
 Registers outside the reset synchronizers use synchronous reset, because no
 scan flip-flop of the kit has an asynchronous reset.
