@@ -222,7 +222,7 @@ check-flow-top-final: $(TOP)/6_final.odb
 CI = $(BUILD)/ci
 CI_JOBS = 8
 CI_EARLY_JOBS = 4
-CI_STEPS = model function shadow flow early check-flow equivalence floorplan
+CI_STEPS = model function shadow fault flow early check-flow equivalence floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) ci-early-channel ci-early-top
 
@@ -259,6 +259,9 @@ ci-function:
 ci-shadow:
 	$(MAKE) --no-print-directory shadow-gate-sim
 
+ci-fault:
+	$(MAKE) --no-print-directory fault-bench
+
 ci-flow:
 	$(MAKE) --no-print-directory all views-channel
 
@@ -294,7 +297,8 @@ CHECK_TIMING = env CHECK_CHANNEL_NETLIST=$(CHANNEL)/6_final.v CHECK_CHANNEL_SPEF
 .PHONY: own-checks check-clock-tree check-clock-tree-channel check-clock-tree-top flat-timing check-outline check-slvt
 
 own-checks:
-	$(MAKE) --no-print-directory -k check-clock-tree flat-timing check-outline check-slvt reset-sim divider-sim shadow-gate-sim
+	$(MAKE) --no-print-directory -k check-clock-tree flat-timing check-outline check-slvt reset-sim divider-sim shadow-gate-sim \
+	  fault-bench
 
 check-clock-tree: check-clock-tree-channel check-clock-tree-top
 
@@ -310,18 +314,18 @@ check-clock-tree-channel check-clock-tree-top: check-clock-tree-%:
 # must give the same chain heads at every core edge. A copy with bit 1 of the
 # shift count stuck at 0 in the gate enable must fail the same test.
 SHADOW_SIM = $(CHECKS)/sim/shadow_gate
-SHADOW_ENABLE = \.enable      (load_copy | (shift_count != 6'd0)),
+SHADOW_ENABLE = \.enable      (load_copy | (shift_count != '0)),
 .PHONY: shadow-gate-sim
 shadow-gate-sim:
 	@mkdir -p $(SHADOW_SIM)
 	sed -e 's/^module sign_corr_array /module sign_corr_array_free /' \
 	  -e "s/$(SHADOW_ENABLE)/.enable      (1'b1),/" rtl/channel/sign_corr_array.sv > $(SHADOW_SIM)/sign_corr_array_free.sv
 	sed -e 's/^module sign_corr_array /module sign_corr_array_mutant /' \
-	  -e "s/$(SHADOW_ENABLE)/.enable      (load_copy | ((shift_count \& 6'b111101) != 6'd0)),/" \
+	  -e "s/$(SHADOW_ENABLE)/.enable      (load_copy | ((shift_count \& ~SHIFT_BITS'(2)) != '0)),/" \
 	  rtl/channel/sign_corr_array.sv > $(SHADOW_SIM)/sign_corr_array_mutant.sv
 	@test $$(grep -c "enable      (1'b1)," $(SHADOW_SIM)/sign_corr_array_free.sv) -eq 1 \
 	  || { echo "FAIL shadow gate test: the free-running copy was not written"; exit 1; }
-	@test $$(grep -c "6'b111101" $(SHADOW_SIM)/sign_corr_array_mutant.sv) -eq 1 \
+	@test $$(grep -c "~SHIFT_BITS'(2)" $(SHADOW_SIM)/sign_corr_array_mutant.sv) -eq 1 \
 	  || { echo "FAIL shadow gate test: the mutant copy was not written"; exit 1; }
 	@status=0; bench="--bench scripts/shadow_gate_tb.sv --top shadow_gate_tb"; \
 	$(OWN_SIM) $$bench --view "rtl against free-running chains" --work $(SHADOW_SIM)/design \
@@ -384,6 +388,68 @@ reset-sim divider-sim: %-sim:
 	else \
 	  echo "FAIL netlists view not run: no $(TOP)/6_final.v yet"; status=1; \
 	fi; exit $$status
+
+# Fault regression benches beside the locked testbench, in the simulator of the
+# own simulations. Each run of tb/fault_channel_tb.sv or tb/fault_top_tb.sv tests
+# one fault of release 1.2 from the ports. The channel runs need LANES = 48, which
+# no bench that sign-off runs may set. fault-bench runs them on the working RTL,
+# where every run must pass. fault-bench-before runs them on release 1.2's RTL,
+# where every fault run must fail, and the read-back runs at 26 lanes, which
+# that release passes, must still pass.
+FAULT_BENCH = $(CHECKS)/sim/fault_bench
+FAULT_RELEASE = 2c35d2b
+FAULT_JOBS = 4
+FAULT_RUNS = channel/+test=sums,-GLANES=48 channel/+test=track,-GLANES=48 channel/+test=lag_switch,-GLANES=48 \
+  channel/+test=sums_wait,-GLANES=48 top/+test=lag_switch top/+test=sums_wait top/+test=diag_skip,+first_read=1 \
+  top/+test=diag_skip,+first_read=2 top/+test=scan_shift
+FAULT_CONTROL_RUNS = channel/+test=sums,-GLANES=26 channel/+test=track,-GLANES=26
+
+# Run the bench/plusargs entries $(3) on the RTL under $(1) into $(2), FAULT_JOBS
+# at a time, and list each in $(2)/verdicts.txt. A run passes when the simulator
+# ends well, no assertion fails and its last line is BENCH PASS.
+define fault_runs
+rm -rf $(2) && mkdir -p $(2) && : > $(2)/verdicts.txt; \
+for run in $(3); do \
+  while [ $$(jobs -rp | wc -l) -ge $(FAULT_JOBS) ]; do wait -n; done; \
+  { bench=$${run%%/*}; args=$${run#*/}; args=$${args//,/ }; \
+    name=$${args//+test=/}; name=$${name//-GLANES=/lanes}; name=$${name//[+=]/}; name=$$bench.$${name// /.}; \
+    sources="$(1)/rtl/common/*.sv $(1)/rtl/channel/*.sv"; \
+    if [ $$bench = top ]; then sources="$$sources $(1)/rtl/top/*.sv"; fi; \
+    if env SIM_RUN="$(SCAN_SIM_RUN) $$args" python3 scripts/run_sim.py --bench tb/fault_$${bench}_tb.sv \
+         --top fault_$${bench}_tb --view "$$name" --work $(2)/$$name --sources $$sources \
+         --models $(1)/rtl/models/*.sv --libraries $(CELL_LIBS_SS) > $(2)/$$name.log 2>&1 \
+       && ! grep -q '^Assertion at' $(2)/$$name.log \
+       && [ "$$(grep -v '^\s*$$' $(2)/$$name/sim.log | tail -n 1)" = "BENCH PASS" ]; then \
+      verdict="PASS $$name"; \
+    else \
+      verdict="FAIL $$name: $$(grep -E -m 1 '^MISMATCH|^Assertion at|^FAIL|BENCH FAIL' $(2)/$$name.log)"; \
+    fi; \
+    echo "$$verdict" | tee -a $(2)/verdicts.txt; } & \
+done; wait
+endef
+
+.PHONY: fault-bench fault-bench-before
+
+fault-bench:
+	@echo "Fault benches on the working RTL"
+	@$(call fault_runs,.,$(FAULT_BENCH)/working,$(FAULT_RUNS) $(FAULT_CONTROL_RUNS))
+	@verdicts=$(FAULT_BENCH)/working/verdicts.txt; passed=$$(grep -c '^PASS' $$verdicts); \
+	echo "Fault benches: $$passed of $(words $(FAULT_RUNS) $(FAULT_CONTROL_RUNS)) runs passed on the working RTL"; \
+	[ $$passed = $(words $(FAULT_RUNS) $(FAULT_CONTROL_RUNS)) ]
+
+fault-bench-before:
+	@echo "Fault benches on the RTL of release 1.2 (commit $(FAULT_RELEASE))"
+	@rm -rf $(FAULT_BENCH)/release && mkdir -p $(FAULT_BENCH)/release/source
+	git archive $(FAULT_RELEASE) rtl | tar -x -C $(FAULT_BENCH)/release/source
+	@$(call fault_runs,$(FAULT_BENCH)/release/source,$(FAULT_BENCH)/release/faults,$(FAULT_RUNS))
+	@$(call fault_runs,$(FAULT_BENCH)/release/source,$(FAULT_BENCH)/release/controls,$(FAULT_CONTROL_RUNS))
+	@faults=$(FAULT_BENCH)/release/faults/verdicts.txt; controls=$(FAULT_BENCH)/release/controls/verdicts.txt; \
+	failed=$$(grep -c '^FAIL' $$faults); passed=$$(grep -c '^PASS' $$controls); \
+	sed -n 's/^PASS /MISS a fault run passes on release 1.2: /p' $$faults; \
+	sed -n 's/^FAIL /MISS a control run fails on release 1.2: /p' $$controls; \
+	echo "Fault benches on release 1.2: $$failed of $(words $(FAULT_RUNS)) fault runs failed, as they must," \
+	  "and $$passed of $(words $(FAULT_CONTROL_RUNS)) control runs passed"; \
+	[ $$failed = $(words $(FAULT_RUNS)) ] && [ $$passed = $(words $(FAULT_CONTROL_RUNS)) ]
 
 # Bump feed points for the top's IR drop analysis, from the routed top's M9 straps
 .PHONY: bumps

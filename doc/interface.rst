@@ -286,7 +286,9 @@ during a window                                         the bit is set at the ed
                                                         the step shift ``mu`` is taken at the end of each
                                                         window
 ``LAGS`` or ``CTRL.sweeps`` write during a refinement   the running refinement keeps the values it took at
-                                                        its start; the channels take new lags at once
+                                                        its start; the channels take new lags at once, tap
+                                                        ``k`` of a term ``k`` samples after tap 0
+                                                        (*Geocronite-PIMC specification*, Canceller)
 a command while another runs                            SLVERR, dropped (see ``CMD``)
 ``COEF`` access or ``REFINE`` read while a command      SLVERR, and a write changes nothing
 runs, the store clear after ``rst_n`` included

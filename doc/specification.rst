@@ -130,6 +130,14 @@ part are used). The corrected sample, which is also the residual, is
 A coefficient of ``2^22`` stands for a gain of one, from a 12-bit basis term
 to a 16-bit RX sample scaled by 16.
 
+A new ``base[t]`` reaches the channel at the ``clk_half`` edge that takes
+``cfg_base_lag`` (at the top, the edge at which the ``LAGS`` write's
+``s_axil_bvalid`` rises). Tap ``3t`` uses the new lag from the RX sample that
+is on ``rx_in`` in the slot ending at the first ``clk_smp`` edge at or after
+that edge, and tap ``3t + k`` from ``k`` samples later, so from the third
+such sample on every tap of the term uses the new lag. Before its switch a
+tap uses the old lag.
+
 Correlation windows
 -------------------
 

@@ -148,12 +148,19 @@ def clamp_base_lags(base_lags, lags):
     return tuple(min(max(int(b), 0), lags - 3) for b in base_lags)
 
 
-def estimate(coefs, history, base_lags):
-    """Return e[n] where history[d] holds the eight terms of TX sample n - d."""
+def estimate(coefs, history, base_lags, lag_history=None):
+    """Return e[n] where history[d] holds the eight terms of TX sample n - d.
+
+    With lag_history, whose entry k holds the base lags in force k samples
+    before sample n, tap k of a term takes its base lag k samples late.
+    """
     total_i = 0
     total_q = 0
     for i in range(TAPS):
-        d = tap_lag(i, base_lags)
+        if lag_history is None:
+            d = tap_lag(i, base_lags)
+        else:
+            d = tap_lag(i, lag_history[i % 3])
         if d >= len(history):
             continue
         b = history[d][i // 3]
@@ -253,6 +260,7 @@ class ChannelModel:
         self.counted_windows = 0
         self.slot = 0
         self.history = deque([ZERO_TERMS] * (self.lags + FIRST_LAG), maxlen=self.lags + FIRST_LAG)
+        self.lag_history = deque([self.base_lags] * 3, maxlen=3)
         self.outputs = deque([SlotOutput(ZERO, False)] * RX_LATENCY)
         self.partial = None
         self.last_partial = None
@@ -310,8 +318,9 @@ class ChannelModel:
 
         # Estimate and subtract
         self.history.appendleft(terms)
+        self.lag_history.appendleft(self.base_lags)
         rx_sample = rx if rx_valid else ZERO
-        r = residual(rx_sample, estimate(self.coefs, self.history, self.base_lags))
+        r = residual(rx_sample, estimate(self.coefs, self.history, self.base_lags, self.lag_history))
         corr_r = r if rx_valid else ZERO
         self.residuals.append(corr_r)
 

@@ -144,6 +144,21 @@ def test_estimate_lag_and_scale():
     assert pm.estimate(coefs, history, (1,) * 8) == (4096, -4096)
 
 
+def test_base_lag_change_reaches_tap_k_k_samples_late():
+    history = [pm.ZERO_TERMS] * 23
+    history[4] = ((256, 0),) * 8
+    coefs = list(NO_COEFS)
+    coefs[1] = (1 << 22, 0)
+
+    # Tap 1 of term 0 reads lag 4 at base 0, and lag 14 at base 10
+    old, new = (0,) * 8, (10,) + (0,) * 7
+    assert pm.estimate(coefs, history, old, [old, old, old]) == (4096, 0)
+    assert pm.estimate(coefs, history, new, [new, old, old]) == (4096, 0)
+    assert pm.estimate(coefs, history, new, [new, new, old]) == (0, 0)
+    history[14] = ((256, 0),) * 8
+    assert pm.estimate(coefs, history, new, [new, new, old]) == (4096, 0)
+
+
 def test_rx_latency_is_six_slots():
     channel = pm.ChannelModel()
     rx = [(100 + n, -n) for n in range(20)]

@@ -6,6 +6,15 @@ synth = "build/pimc_top/1_synth.v"
 def = "build/pimc_top/6_final.def"
 gds = "build/pimc_top/6_final.gds"
 
+# Fault regression runs of the top beside the locked testbench. The channel's
+# runs at 48 lanes stand in make fault-bench, because a bench of sign-off
+# tests the design at its own parameters.
+[[extra_bench]]
+top = "fault_top_tb"
+files = ["tb/fault_top_tb.sv"]
+plusargs = ["+test=lag_switch", "+test=sums_wait", "+test=diag_skip +first_read=1", "+test=diag_skip +first_read=2",
+            "+test=scan_shift"]
+
 # Release 1.2 power recovery: 11.7% under release 1.1's 305.89 mW with four
 # channels, on the workload run at TT (Power recovery plan, release 1.2)
 [[goal]]

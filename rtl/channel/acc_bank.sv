@@ -49,6 +49,8 @@ module acc_bank #(
   logic                  clear_start;
   logic                  clear_request;
   logic                  clear_since_close;
+  logic                  window_closed;
+  logic                  dump_waiting;
   logic                  dump_go;
   logic [2:0]            read_enable;
   logic [2:0][5:0]       read_address;
@@ -90,6 +92,20 @@ module acc_bank #(
       clear_since_close <= 1'b0;
     end else if (cfg_acc_clear) begin
       clear_since_close <= 1'b1;
+    end
+  end
+
+  // Hold a counted window's dump as waiting from the edge that ends its last slot to its start,
+  // so that read-backs wait for it and busy shows it
+  assign window_closed = window_valid & window_counted & (slot_count == 6'd0);
+
+  always_ff @(posedge clk_half) begin
+    if (!half_rst_n) begin
+      dump_waiting <= 1'b0;
+    end else if (dump_start) begin
+      dump_waiting <= 1'b0;
+    end else if (window_closed) begin
+      dump_waiting <= 1'b1;
     end
   end
 
@@ -227,9 +243,11 @@ module acc_bank #(
 
   // Issue a read-back when the read ports and write ports are free
   // A read never shares a cycle with a write, so the macros never see a read and a write of one
-  // address together.
-  assign request_issue = request_pending & ~dump_start & ~dump_active & ~add_valid & ~write_enable
-                         & ~clear_active & ~clear_pending & ~clear_start & ~coef_busy;
+  // address together. A sum read also waits from a counted window's end to its dump, so that it
+  // returns the sum with the window.
+  assign request_issue = request_pending & ~((window_closed | dump_waiting) & (request_address < 8'(WORDS)))
+                         & ~dump_start & ~dump_active & ~add_valid & ~write_enable & ~clear_active
+                         & ~clear_pending & ~clear_start & ~coef_busy;
 
   always_ff @(posedge clk_half) begin
     if (!half_rst_n) begin
@@ -294,7 +312,8 @@ module acc_bank #(
     end
   end
 
-  assign busy = dump_active | add_valid | write_enable | clear_active | clear_pending;
+  assign busy = window_closed | dump_waiting | dump_start | dump_active | add_valid | write_enable
+                | clear_active | clear_pending;
 
   // Accumulator macros
   // Each clock pin passes only the edges on which its port is enabled. The macros charge
@@ -332,16 +351,20 @@ module acc_bank #(
 `ifndef SYNTHESIS
   // Check only once the domain has taken its reset, since a divided clock can first run
   // on the arbitrary state of power-up before its reset is registered
+  // A scan shift leaves scan data in every register, so the checks stay off in shift mode and
+  // until the domain has taken its reset again
   logic reset_taken = 1'b0;
-  always @(posedge clk_half) begin
-    if (!half_rst_n) begin
+  always @(posedge clk_half or posedge scan_mode) begin
+    if (scan_mode) begin
+      reset_taken <= 1'b0;
+    end else if (!half_rst_n) begin
       reset_taken <= 1'b1;
     end
   end
 
   // A macro never reads and writes one address in the same cycle
   for (genvar m = 0; m < 3; m++) begin : g_check
-    assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1 || !reset_taken)
+    assert property (@(posedge clk_half) disable iff (scan_mode || half_rst_n !== 1'b1 || !reset_taken)
       !(write_enable && read_enable[m] && write_address == read_address[m]));
   end
 `endif

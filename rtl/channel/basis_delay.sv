@@ -32,49 +32,65 @@ module basis_delay #(
   end
 
   // Build one line per term
-  // A term's samples enter at LAGS - 3 - base, so its three taps always sit at the end of its
-  // line and the canceller reads them from registers, without a lag multiplexer.
+  // Every sample enters at the line's start, so the line always holds a term's whole history,
+  // and the first tap register picks its sample by the held base lag. The other two taps follow
+  // the first, so after a change of base lag tap k takes the new lag k samples after tap 0.
   for (genvar t = 0; t < 8; t++) begin : g_term
     logic [4:0]                 base;
-    logic [4:0]                 entry;
+    logic [4:0]                 base_held;
     logic [LAST_BASE-1:0][23:0] line;
     logic [LAST_BASE-1:0]       filled;
+    logic [LAST_BASE:0][23:0]   source;
+    logic [LAST_BASE:0]         source_filled;
+    logic [23:0]                picked;
+    logic                       picked_filled;
     logic [2:0][23:0]           tap_line;
-    logic                       entry_filled;
-    logic [23:0]                entry_data;
 
-    // Clamp the base lag index and find the entry point
+    // Clamp the base lag index
     assign base = (cfg_base_lag[5*t +: 5] > 5'(LAST_BASE)) ? 5'(LAST_BASE) : cfg_base_lag[5*t +: 5];
 
     always_ff @(posedge clk_smp) begin
-      entry <= 5'(LAST_BASE) - base;
+      base_held <= base;
     end
 
-    // Shift the line, inserting at the entry point
+    // Shift the line
     // Odd positions hold the complement, so each position takes the inverted output of the one
     // before it, which is all the kit's registers have, without an inverter.
     always_ff @(posedge clk_smp) begin
       line[0] <= capture[t];
       for (int p = 1; p < LAST_BASE; p++) begin
-        line[p] <= (entry == 5'(p)) ? (capture[t] ^ {24{p[0]}}) : ~line[p-1];
+        line[p] <= ~line[p-1];
       end
     end
 
-    // Mark entries written since reset
+    // Mark positions written since reset
     always_ff @(posedge clk_smp) begin
       if (!smp_rst_n) begin
         filled <= '0;
       end else begin
-        filled[0] <= 1'b1;
-        for (int p = 1; p < LAST_BASE; p++) begin
-          filled[p] <= (entry == 5'(p)) ? 1'b1 : filled[p-1];
-        end
+        filled <= {filled[LAST_BASE-2:0], 1'b1};
       end
     end
 
-    // Load the tap registers, zero for entries older than the reset
-    assign entry_filled = (entry == 5'(LAST_BASE)) ? 1'b1 : filled[LAST_BASE-1];
-    assign entry_data   = (entry == 5'(LAST_BASE)) ? capture[t] : (line[LAST_BASE-1] ^ {24{LAST_BASE % 2 == 0}});
+    // Source m is the capture m samples back, in true polarity
+    assign source[0]        = capture[t];
+    assign source_filled[0] = 1'b1;
+    for (genvar m = 1; m <= LAST_BASE; m++) begin : g_source
+      assign source[m]        = line[m-1] ^ {24{((m - 1) % 2) == 1}};
+      assign source_filled[m] = filled[m-1];
+    end
+
+    // Pick the source at the base lag, zero for samples older than the reset
+    always_comb begin
+      picked        = '0;
+      picked_filled = 1'b0;
+      for (int b = 0; b <= LAST_BASE; b++) begin
+        if (base_held == 5'(b)) begin
+          picked        = source[b];
+          picked_filled = source_filled[b];
+        end
+      end
+    end
 
     // The first and last tap registers hold the complement
     always_ff @(posedge clk_smp) begin
@@ -83,7 +99,7 @@ module basis_delay #(
         tap_line[1] <= '0;
         tap_line[2] <= '1;
       end else begin
-        tap_line[0] <= ~(entry_filled ? entry_data : 24'd0);
+        tap_line[0] <= ~(picked_filled ? picked : 24'd0);
         tap_line[1] <= ~tap_line[0];
         tap_line[2] <= ~tap_line[1];
       end
@@ -97,9 +113,13 @@ module basis_delay #(
 `ifndef SYNTHESIS
   // Check only once the domain has taken its reset, since a divided clock can first run
   // on the arbitrary state of power-up before its reset is registered
+  // A scan shift leaves scan data in every register, so the checks stay off in shift mode and
+  // until the domain has taken its reset again
   logic reset_taken = 1'b0;
-  always @(posedge clk_smp) begin
-    if (!smp_rst_n) begin
+  always @(posedge clk_smp or posedge scan_mode) begin
+    if (scan_mode) begin
+      reset_taken <= 1'b0;
+    end else if (!smp_rst_n) begin
       reset_taken <= 1'b1;
     end
   end

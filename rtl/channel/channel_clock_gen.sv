@@ -96,9 +96,13 @@ module channel_clock_gen (
 
 `ifndef SYNTHESIS
   // Check only once a core edge has seen the reset, since the state before it is arbitrary
+  // A scan shift leaves scan data in every register, so the checks stay off in shift mode and
+  // until the domain has taken its reset again
   logic reset_taken = 1'b0;
-  always @(posedge clk_core) begin
-    if (!rst_core_n) begin
+  always @(posedge clk_core or posedge scan_mode) begin
+    if (scan_mode) begin
+      reset_taken <= 1'b0;
+    end else if (!rst_core_n) begin
       reset_taken <= 1'b1;
     end
   end

@@ -338,17 +338,21 @@ module coef_update #(
 `ifndef SYNTHESIS
   // Check only once the domain has taken its reset, since a divided clock can first run
   // on the arbitrary state of power-up before its reset is registered
+  // A scan shift leaves scan data in every register, so the checks stay off in shift mode and
+  // until the domain has taken its reset again
   logic reset_taken = 1'b0;
-  always @(posedge clk_half) begin
-    if (!half_rst_n) begin
+  always @(posedge clk_half or posedge scan_mode) begin
+    if (scan_mode) begin
+      reset_taken <= 1'b0;
+    end else if (!half_rst_n) begin
       reset_taken <= 1'b1;
     end
   end
 
   // The tap queue never overflows, and an update is ready at its switch
-  assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1 || !reset_taken)
+  assert property (@(posedge clk_half) disable iff (scan_mode || half_rst_n !== 1'b1 || !reset_taken)
     ({1'b0, fill} + {2'b0, push_count}) <= 5'(DEPTH));
-  assert property (@(posedge clk_half) disable iff (half_rst_n !== 1'b1 || !reset_taken)
+  assert property (@(posedge clk_half) disable iff (scan_mode || half_rst_n !== 1'b1 || !reset_taken)
     (update_valid && slot_count == 6'd49 && phase == 2'd1) |-> done_count == 5'd24);
 `endif
 

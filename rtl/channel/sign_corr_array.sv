@@ -28,13 +28,14 @@ module sign_corr_array #(
   localparam int WORD_WIDTH  = 2 * PART_WIDTH + 2;
   localparam int LOW         = PART_WIDTH / 2;
   localparam int SHIFTS      = (WORDS + 2) / 3 + 1;
+  localparam int SHIFT_BITS  = $clog2(SHIFTS + 1);
 
   logic                       capture_clock;
   logic                       sweep_clock;
   logic [1:0][7:0]            capture;
   logic [1:0][LINE-1:0][7:0]  line;
   logic [WORD_WIDTH-1:0]      shadow_words [WORDS];
-  logic [5:0]                 shift_count;
+  logic [SHIFT_BITS-1:0]      shift_count;
 
   // Capture the sign copies, A for terms 0 to 3 and B for terms 4 to 7, on the edge where the
   // phase steps from 1 to 2
@@ -77,11 +78,11 @@ module sign_corr_array #(
   // would, and are clocked on about 36 of a window's 128 half-rate edges.
   always_ff @(posedge clk_half) begin
     if (!half_rst_n) begin
-      shift_count <= 6'(SHIFTS);
+      shift_count <= SHIFT_BITS'(SHIFTS);
     end else if (window_valid && (slot_count == 6'd4) && (phase == 2'd3)) begin
-      shift_count <= 6'(SHIFTS);
-    end else if (shift_count != 6'd0) begin
-      shift_count <= shift_count - 6'd1;
+      shift_count <= SHIFT_BITS'(SHIFTS);
+    end else if (shift_count != '0) begin
+      shift_count <= shift_count - 1'b1;
     end
   end
 
@@ -138,7 +139,7 @@ module sign_corr_array #(
           // One gate a lane keeps the tree behind it as shallow as behind the other data gates.
           clock_gate u_shadow_gate (
             .clk         (clk_half),
-            .enable      (load_copy | (shift_count != 6'd0)),
+            .enable      (load_copy | (shift_count != '0)),
             .test_enable (scan_mode),
             .gated_clk   (shadow_clock)
           );
@@ -193,15 +194,19 @@ module sign_corr_array #(
 `ifndef SYNTHESIS
   // Check only once the domain has taken its reset, since a divided clock can first run
   // on the arbitrary state of power-up before its reset is registered
+  // A scan shift leaves scan data in every register, so the checks stay off in shift mode and
+  // until the domain has taken its reset again
   logic reset_taken = 1'b0;
-  always @(posedge clk_smp) begin
-    if (!smp_rst_n) begin
+  always @(posedge clk_smp or posedge scan_mode) begin
+    if (scan_mode) begin
+      reset_taken <= 1'b0;
+    end else if (!smp_rst_n) begin
       reset_taken <= 1'b1;
     end
   end
 
   // The sign copies hold from their clk_smp launch to the capture edge
-  assert property (@(posedge clk_core) disable iff (!reset_taken)
+  assert property (@(posedge clk_core) disable iff (scan_mode || !reset_taken)
     (phase == 2'd1) |-> $stable(basis_sign_a) && $stable(basis_sign_b));
 `endif
 

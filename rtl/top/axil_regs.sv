@@ -260,7 +260,8 @@ module axil_regs #(
         local_value[0] = capture_busy || command_request[0] || cmd_capture;
         local_value[1] = refine_busy || command_request[1] || cmd_refine;
         local_value[2] = load_busy || command_request[2] || cmd_load;
-        local_value[3] = diag_skip;
+        // A refinement on its way clears diag_skip when it starts, so it shows clear already
+        local_value[3] = diag_skip && !(command_request[1] || cmd_refine);
       end
       WORD_LAGS_LO, WORD_LAGS_HI: begin
         for (int t = 0; t < 4; t++) begin

@@ -129,8 +129,21 @@ module clock_gen (
     slot_first <= (phase == 2'd3);
   end
 
+`ifndef SYNTHESIS
+  // A scan shift leaves scan data in every register, so the check stays off in shift mode and
+  // until the reset has been taken again
+  logic reset_taken = 1'b0;
+  always @(posedge clk_root or posedge scan_mode) begin
+    if (scan_mode) begin
+      reset_taken <= 1'b0;
+    end else if (!rst_sync_n) begin
+      reset_taken <= 1'b1;
+    end
+  end
+
   // Check that div_sync marks the last core cycle of a slot outside reset and shift mode
-  assert property (@(posedge clk_root) disable iff (rst_sync_n !== 1'b1 || scan_mode !== 1'b0)
+  assert property (@(posedge clk_root) disable iff (rst_sync_n !== 1'b1 || scan_mode !== 1'b0 || !reset_taken)
     div_sync == (phase == 2'd3));
+`endif
 
 endmodule

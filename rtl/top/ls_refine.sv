@@ -394,14 +394,27 @@ module ls_refine #(
     end
   end
 
+`ifndef SYNTHESIS
+  // A scan shift leaves scan data in every register, so the check stays off in shift mode and
+  // until the domain has taken its reset again
+  logic reset_taken = 1'b0;
+  always @(posedge clk_half or posedge scan_mode) begin
+    if (scan_mode) begin
+      reset_taken <= 1'b0;
+    end else if (!rst_half_n) begin
+      reset_taken <= 1'b1;
+    end
+  end
+
   // Check the clamped base lags
-  always_ff @(posedge clk_half) begin
-    if (rst_half_n && idle && cmd_refine) begin
+  always @(posedge clk_half) begin
+    if (!scan_mode && reset_taken && rst_half_n && idle && cmd_refine) begin
       for (int t = 0; t < 8; t++) begin
         assert (int'(base_lag[5*t +: 5]) <= LAGS - 3);
       end
     end
   end
+`endif
 
   // Decode the current group or cross-correlation pass
   always_comb begin

@@ -477,27 +477,40 @@ module pimc_top (
   // Pass the channel chains out in shift mode only
   assign scan_out[39:8] = channel_scan_out & {32{scan_mode}};
 
+`ifndef SYNTHESIS
+  // A scan shift leaves scan data in every register, so the checks stay off in shift mode and
+  // until the top has taken its reset again
+  logic reset_taken = 1'b0;
+  always @(posedge clk_root or posedge scan_mode) begin
+    if (scan_mode) begin
+      reset_taken <= 1'b0;
+    end else if (!rst_sync_n) begin
+      reset_taken <= 1'b1;
+    end
+  end
+
   // Check that every enable-qualified transfer keeps its source stable
   // TX, basis and channel clk_smp outputs change only after a clk_smp edge, and
   // channel clk_half outputs only after a clk_half edge.
-  assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
+  assert property (@(posedge clk_root) disable iff (scan_mode || !reset_taken || !rst_sync_n || !rst_core_n)
     !$past(scan_mode) && (phase != 2'd0) |-> $stable(tx_data));
 
   // Check that TX and RX ready rise in the same slot
-  assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
+  assert property (@(posedge clk_root) disable iff (scan_mode || !reset_taken || !rst_sync_n || !rst_core_n)
     tx_in_tready == rx_in_tready);
 
-  assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
+  assert property (@(posedge clk_root) disable iff (scan_mode || !reset_taken || !rst_sync_n || !rst_core_n)
     !$past(scan_mode) && (phase != 2'd0) |-> $stable({basis_data, basis_sign_a, basis_sign_b, basis_valid}));
 
-  assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
+  assert property (@(posedge clk_root) disable iff (scan_mode || !reset_taken || !rst_sync_n || !rst_core_n)
     !$past(scan_mode) && (phase != 2'd0) |-> $stable({ch_status, rx_tap_data, rx_tap_valid}));
 
-  assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
+  assert property (@(posedge clk_root) disable iff (scan_mode || !reset_taken || !rst_sync_n || !rst_core_n)
     !$past(scan_mode) && phase[0] |-> $stable({acc_rd_valid, acc_rd_data}));
 
-  assert property (@(posedge clk_root) disable iff (!rst_sync_n || !rst_core_n || scan_mode)
+  assert property (@(posedge clk_root) disable iff (scan_mode || !reset_taken || !rst_sync_n || !rst_core_n)
     !$past(scan_mode) && phase[0] |-> $stable({cfg_corr_en, cfg_track_en, cfg_mu, cfg_base_lag, cfg_acc_clear,
                           acc_rd_req, acc_rd_addr, coef_valid, coef_addr, coef_data}));
+`endif
 
 endmodule
