@@ -14,12 +14,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the outline for the utilization, on the top's track and row grid
-set core_area [expr {$cell_area / $core_utilization}]
-set core_width [expr {sqrt($core_area / $outline_aspect)}]
-set die_width [expr {0.432 * ceil(($core_width + 2 * $core_margin) / 0.432)}]
-set die_height [expr {2.16 * ceil(($core_width * $outline_aspect + 2 * $core_margin) / 2.16)}]
-puts [format "Outline: %.3f x %.3f um for %.0f um2 of cells" $die_width $die_height $cell_area]
+# Keep the outline fixed at RTL freeze, where the cells sized it for the utilization on
+# the top's track and row grid, so that a later RTL change moves nothing at the top
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts [format "Outline: %.3f x %.3f um, %.0f um2 of cells at %.1f%% of the core" $die_width $die_height \
+  $cell_area [expr {100 * $cell_area / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -3,9 +3,9 @@
 # No hardened blocks inside
 set block_lefs {}
 
-# Outline
-set core_utilization 0.62
-set outline_aspect 1.4
+# Outline, sized at RTL freeze for 62% utilization at an aspect of 1.4
+set frozen_die_width 128.304
+set frozen_die_height 179.280
 set core_margin 1.08
 
 # Accumulator macros
