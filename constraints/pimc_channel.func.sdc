@@ -64,16 +64,19 @@ set outside [at_mean_arrival clk_smp]
 set_output_delay {*}$outside -max 1000 $smp_outputs
 set_output_delay {*}$outside -min 0 $smp_outputs
 
-# RX stream: the top's port budgets moved to this pin. The top's inputs count
-# from its clk_smp gate, about 185 ps after its clk_core port at SS, and pass a
-# port buffer of about 50 ps. The trunk to this pin takes 215 to 240 ps at SS
-# and 140 to 150 ps at FF. Each bound takes the figures that ask the most.
+# RX stream: the top's port budgets moved to this pin. The top's budgets count
+# from its clk_smp_out port, 200 to 236 ps after its clk_core port at SS and
+# 116 to 135 ps at FF, and a port buffer takes up to 50 ps at SS. The trunk
+# delivers the clock to this pin 210 to 244 ps after the top's port at SS and
+# 137 to 159 ps at FF. The delays below count from this level's clk_smp gate,
+# which the timer puts 176 to 201 ps after this pin at SS and 103 to 118 ps at
+# FF. Each bound takes the figures that ask the most, rounded to ask more.
 set rx_inputs [get_ports {rx_in_tdata* rx_in_tvalid}]
 set rx_outputs [get_ports {rx_in_tready rx_out_*}]
-set_input_delay -clock clk_smp -max 1865 $rx_inputs
+set_input_delay -clock clk_smp -max 1750 $rx_inputs
 set_input_delay -clock clk_smp -min 0 $rx_inputs
-set_output_delay -clock clk_smp -max 2084 $rx_outputs
-set_output_delay -clock clk_smp -min 140 $rx_outputs
+set_output_delay -clock clk_smp -max 2120 $rx_outputs
+set_output_delay -clock clk_smp -min 110 $rx_outputs
 
 # Scan data, still timed on clk_core
 set outside [at_mean_arrival clk_core]

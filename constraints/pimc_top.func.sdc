@@ -47,28 +47,28 @@ set_case_analysis 0 [get_ports scan_en]
 set_max_delay 709.2 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# TX in, west edge
+# TX in, west edge, on the forwarded clk_smp_out
 set tx_inputs [get_ports {tx_in_tdata* tx_in_tvalid*}]
-set_input_delay -clock clk_smp -max 1280 $tx_inputs
-set_input_delay -clock clk_smp -min 0 $tx_inputs
-set_output_delay -clock clk_smp -max 1280 [get_ports tx_in_tready*]
-set_output_delay -clock clk_smp -min 0 [get_ports tx_in_tready*]
+set_input_delay -clock clk_smp_out -max 1280 $tx_inputs
+set_input_delay -clock clk_smp_out -min 0 $tx_inputs
+set_output_delay -clock clk_smp_out -max 1280 [get_ports tx_in_tready*]
+set_output_delay -clock clk_smp_out -min 0 [get_ports tx_in_tready*]
 
-# RX in and corrected RX out, south edge
+# RX in and corrected RX out, south edge, on the forwarded clk_smp_out
 set rx_inputs [get_ports {rx_in_tdata* rx_in_tvalid*}]
 set rx_outputs [get_ports {rx_in_tready* rx_out_*}]
-set_input_delay -clock clk_smp -max 1844 $rx_inputs
-set_input_delay -clock clk_smp -min 150 $rx_inputs
-set_output_delay -clock clk_smp -max 1844 $rx_outputs
-set_output_delay -clock clk_smp -min 0 $rx_outputs
+set_input_delay -clock clk_smp_out -max 1844 $rx_inputs
+set_input_delay -clock clk_smp_out -min 150 $rx_inputs
+set_output_delay -clock clk_smp_out -max 1844 $rx_outputs
+set_output_delay -clock clk_smp_out -min 0 $rx_outputs
 
-# AXI4-Lite, north edge
+# AXI4-Lite, north edge, on the forwarded clk_half_out
 set axil_inputs [get_ports -filter "direction == input" s_axil_*]
 set axil_outputs [get_ports -filter "direction == output" s_axil_*]
-set_input_delay -clock clk_half -max 710 $axil_inputs
-set_input_delay -clock clk_half -min 0 $axil_inputs
-set_output_delay -clock clk_half -max 710 $axil_outputs
-set_output_delay -clock clk_half -min 0 $axil_outputs
+set_input_delay -clock clk_half_out -max 710 $axil_inputs
+set_input_delay -clock clk_half_out -min 0 $axil_inputs
+set_output_delay -clock clk_half_out -max 710 $axil_outputs
+set_output_delay -clock clk_half_out -min 0 $axil_outputs
 
 # Scan data, still timed on clk_core
 set outside [at_mean_arrival clk_core]
@@ -118,12 +118,12 @@ set_multicycle_path 2 -setup -start -through $channel_half_outputs -to [get_cloc
 set_multicycle_path 1 -hold -start -through $channel_half_outputs -to [get_clocks clk_half]
 
 # RX samples into the channel: captured by the channel's clk_smp gate enable
-set_multicycle_path 4 -setup -end -from [get_clocks clk_smp] -to $channel_smp_inputs
-set_multicycle_path 3 -hold -end -from [get_clocks clk_smp] -to $channel_smp_inputs
+set_multicycle_path 4 -setup -end -from [get_clocks clk_smp_out] -to $channel_smp_inputs
+set_multicycle_path 3 -hold -end -from [get_clocks clk_smp_out] -to $channel_smp_inputs
 
 # Capture tap, status and RX outputs: launched by the channel's clk_smp gate enable
 # and captured on clk_half in the capture buffer and the register block, or at the RX ports.
 set_multicycle_path 2 -setup -start -through $channel_smp_outputs -to [get_clocks clk_half]
 set_multicycle_path 1 -hold -start -through $channel_smp_outputs -to [get_clocks clk_half]
-set_multicycle_path 4 -setup -start -through $channel_smp_outputs -to [get_clocks clk_smp]
-set_multicycle_path 3 -hold -start -through $channel_smp_outputs -to [get_clocks clk_smp]
+set_multicycle_path 4 -setup -start -through $channel_smp_outputs -to [get_clocks {clk_smp clk_smp_out}]
+set_multicycle_path 3 -hold -start -through $channel_smp_outputs -to [get_clocks {clk_smp clk_smp_out}]

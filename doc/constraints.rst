@@ -60,30 +60,36 @@ root to each channel's ``clk_core`` pin (trunk)     200
 channel pin to every channel register               360
 ==================================================  ==========
 
-The top's port budgets count from the edge at the top's ``clk_core`` port.
-A channel's own clock starts at its ``clk_core`` pin, 240 ps later.
+The insertion budget counts from the edge at the top's ``clk_core`` port.
+A channel's own clock starts at its ``clk_core`` pin, 240 ps later. The
+top's port budgets count from the forwarded clocks' edges at their ports
+(see *Top port budgets*).
 
 Top port budgets
 ----------------
 
 Every data budget is pin timing against the port clock, so the insertion
 delay of the register that launches or captures the data is inside the
-block's share. The figures are the specification's locked limits, except
-for the scan data ports in functional mode, whose budgets are the project's
-own and count from the mean arrival of the ``clk_core`` registers.
+block's share. The stream and AXI4-Lite budgets are set on the forwarded
+clocks ``clk_smp_out`` and ``clk_half_out``, whose generated clocks stand on
+the output ports, so each budget counts from the forwarded edge at its port,
+as the neighbor sees it. The figures are the specification's locked limits,
+except for the scan data ports in functional mode, whose budgets are the
+project's own and count from the mean arrival of the ``clk_core``
+registers.
 
-=====================  ==============  ==================  ==================
-Ports                  Clock           Input (ps) max,     Output (ps) max,
-                                       min                 min
-=====================  ==============  ==================  ==================
-``tx_in_*``            ``clk_smp``     1280, 0             1280, 0
-``rx_in_*``            ``clk_smp``     1844, 150           1844, 0
-``rx_out_*``           ``clk_smp``                         1844, 0
-``s_axil_*``           ``clk_half``    710, 0              710, 0
-``scan_in``,           ``clk_core``    250, 0              250, 0
+=====================  ================  ==================  ==================
+Ports                  Clock             Input (ps) max,     Output (ps) max,
+                                         min                 min
+=====================  ================  ==================  ==================
+``tx_in_*``            ``clk_smp_out``   1280, 0             1280, 0
+``rx_in_*``            ``clk_smp_out``   1844, 150           1844, 0
+``rx_out_*``           ``clk_smp_out``                       1844, 0
+``s_axil_*``           ``clk_half_out``  710, 0              710, 0
+``scan_in``,           ``clk_core``      250, 0              250, 0
 ``scan_out``
-every port, shift      ``scan_clk``    1500, 0             1500, 0
-=====================  ==============  ==================  ==================
+every port, shift      ``scan_clk``      1500, 0             1500, 0
+=====================  ================  ==================  ==================
 
 In functional mode the scan data ports stay timed on ``clk_core``, with 35%
 of its cycle for the outside. The setup side of ``scan_in`` cannot be met
@@ -97,29 +103,27 @@ Channel port budgets
 
 The RX ports of the top reach the channel pins through port buffers only, so
 the channel takes the top's budgets moved to its pin. The top's RX budgets
-count from its ``clk_smp`` gate, about 185 ps after its ``clk_core`` port at
-SS and 100 ps at FF, where the generated clock starts. An input then passes a
-port buffer of up to 50 ps at SS, and the trunk delivers the channel's clock
-to its pin 215 to 240 ps after the port at SS and 140 to 150 ps at FF. Each
-input bound takes the figures, at the corner where it binds, that ask the
-most of the channel. The output bounds leave out the gate and the port
-buffer, since the gate would ease them by more than the buffer asks. The flat
-clock tree check of the routed top measured the trunk. These budgets are pin
-timing as at the top.
+count from the ``clk_smp_out`` port, where the forwarded edge leaves 200 to
+236 ps after the ``clk_core`` port at SS and 116 to 135 ps at FF. An input
+then passes a port buffer of up to 50 ps at SS, and the trunk delivers the
+channel's clock to its pin 210 to 244 ps after the ``clk_core`` port at SS
+and 137 to 159 ps at FF. The channel's delays are set on its own ``clk_smp``,
+whose generated clock the timer starts at the channel's gate, 176 to 201 ps
+after the pin at SS and 103 to 118 ps at FF, so that gate's delay is taken
+off as well. Each bound takes the figures, at the corner where it binds, that
+ask the most of the channel, and is rounded to ask more. The flow's reports
+of the routed top gave these figures. These budgets are pin timing as at the
+top.
 
-==================  ========  ===========  =====================  ==============
-Ports               Bound     Top budget   Gate, buffer, trunk    Channel budget
-                              (ps)         (ps)                   (ps)
-==================  ========  ===========  =====================  ==============
-``rx_in_tdata``,    max       1844         +185, +50, -215 (SS)   1865
-``rx_in_tvalid``    min       150          +0, +0, -150 (FF)      0
-``rx_in_tready``,   max       1844         +0, +0, +240 (SS)      2084
-``rx_out_*``        min       0            +0, +0, +140 (FF)      140
-==================  ========  ===========  =====================  ==============
-
-An earlier budget of 1604 ps for the RX input maximum left out the gate and
-the port buffer. The channel then met it with 219 ps to spare while the top
-missed setup into the channel pins by 4.5 ps on ``rx_in_tvalid``.
+==================  ========  ===========  ===========================  ==============
+Ports               Bound     Top budget   Port clock, buffer, trunk,   Channel budget
+                              (ps)         channel gate (ps)            (ps)
+==================  ========  ===========  ===========================  ==============
+``rx_in_tdata``,    max       1844         +236, +50, -210, -201 (SS)   1750
+``rx_in_tvalid``    min       150          +116, +0, -159, -103 (FF)    0
+``rx_in_tready``,   max       1844         -200, +50, +244, +176 (SS)   2120
+``rx_out_*``        min       0            -135, +0, +137, +118 (FF)    110
+==================  ========  ===========  ===========================  ==============
 
 The channel pads its RX input hold for the whole hierarchy's insertion, which
 the minimum of 0 ps asks for.
@@ -242,6 +246,18 @@ clock gate. At the top, the shift budgets of every data port are set on
 ``scan_in`` reaches the chains' SI pins only, which functional mode never
 selects. The padding that shift hold asks for there is longer than the core
 cycle at the slow corner, so the flow does not check its functional setup.
+
+An AXI4-Lite input must take pads for its shift hold, which counts from the
+``scan_clk`` port, while its functional setup counts from the later
+``clk_half_out`` edge, and the valid and ready inputs reach the same
+registers as the data through deep logic. Pads behind such a join delay the
+deep path too, so the flow pads each AXI4-Lite input behind its port buffer
+before the repair, by its worst hold slack at FF as far as its longest path
+keeps 20 ps of setup at SS, and the repair pads the rest. The path from the
+``clk_core`` port to the forwarded clocks' ports (the root mux, the gates
+and the output buffers) is built of SLVT cells, and the gates' clock pins
+take 100 ps at SS, so that the forwarded edges leave as early as the gates'
+enables allow.
 
 Drivers and loads
 -----------------

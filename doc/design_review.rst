@@ -50,11 +50,11 @@ Findings
        channel budgeted from its own pins pads only about 300 ps.
      - Medium
      - A 10 um strip below the channel row holds the port buffers and hold
-       cells. The channel's budgets are moved to its pins by the
-       trunk at the corner where each bound binds (maxima by 225 ps at SS,
-       minima by 150 ps at FF), the RX maximum also counts the top's
-       ``clk_smp`` gate and port buffer, and hold repair uses SLVT delay
-       cells and buffers only.
+       cells. The channel's budgets are moved to its pins from the
+       forwarded ``clk_smp_out`` edge at the top's port, by the port buffer,
+       the trunk and the channel's own gate, at the corner where each bound
+       binds (*Geocronite-PIMC constraints*, Channel port budgets), and hold
+       repair uses SLVT delay cells and buffers only.
      - The top's electrical check, and hold slack on ``rx_in_*`` at FF in
        flat timing across the hierarchy.
      - Run: flat timing meets on the RX inputs in both modes at SS and FF (``doc/verification.rst``, release 1.0), and sign-off's electrical check of that top passes (``runs/signoff_top.rst``).

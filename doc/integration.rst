@@ -86,10 +86,9 @@ second clock gate and a buffer at the north edge centre. Their phase:
   the rising edges are usable.
 * Each ``clk_smp_out`` rising edge begins a sample slot.
 * Each rising edge leaves the port later than the ``clk_core`` edge that
-  makes it, by the block's insertion to the port. In the top's hand-off
-  Liberty of release 1.0 the ``clk_core`` to ``clk_half_out``
-  rising arc is 248 ps at SS and 131 ps at FF into the table's smallest load
-  (``clk_smp_out``: 242 and 128 ps), and grows with the load.
+  makes it, by the block's forwarding delay, which the flow's reports of the
+  routed top give as 200 to 236 ps at SS and 116 to 135 ps at FF for both
+  forwarded clocks, into a load of 4 fF.
 
 You time every AXI4-Lite port against ``clk_half_out`` and every stream port
 against ``clk_smp_out``. Clock the RX front end's decimator, the TX source and
@@ -134,14 +133,9 @@ that your RX data must not change until 150 ps after the edge. The corrected
 RX outputs must reach the port within 993 ps of the edge (the period less
 1,844 ps), which leaves you the rest of the period.
 
-The constraints set these budgets on the generated clocks ``clk_smp`` and
-``clk_half`` at the outputs of the top's clock gates, so they count from the
-divided edge at the gate, not from the edge at the ``clk_half_out`` or
-``clk_smp_out`` port. The forwarded edge leaves the port later by the
-forwarding path (the second gate, its buffer and the wire to the pin). On
-your side, an input's maximum and an output's minimum lose that delay, and
-an input's minimum and an output's maximum gain it. The Liberty arc above
-includes it; it was not measured apart.
+The constraints set these budgets on the generated clocks ``clk_smp_out``
+and ``clk_half_out``, which stand on the output ports, so each budget counts
+from the forwarded edge at the port, as you see it.
 
 In shift mode every port is timed on ``scan_clk``, 1,500 ps each way with a
 minimum of 0, the forwarded clock outputs included. In functional mode the

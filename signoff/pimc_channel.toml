@@ -31,19 +31,19 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
-# RX stream: the top's budgets moved to the channel pin, from the top's clk_smp gate
+# RX stream: the top's budgets moved to the channel pin, from the top's clk_smp_out port
 # through its port buffer and the trunk (Geocronite-PIMC constraints, Channel port budgets)
 [[timing.port]]
 name = "rx_in_*"
 modes = ["func"]
-input_ns = [0.0, 1.865]
-output_ns = [0.140, 2.084]
+input_ns = [0.0, 1.750]
+output_ns = [0.110, 2.120]
 against = "pin"
 
 [[timing.port]]
 name = "rx_out_*"
 modes = ["func"]
-output_ns = [0.140, 2.084]
+output_ns = [0.110, 2.120]
 against = "pin"
 
 # Interfaces to the top's registers: the top takes 35% of the cycle that the transfer has,

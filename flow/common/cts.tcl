@@ -51,6 +51,14 @@ read_sdc constraints/$level.flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Pad the inputs that the level names behind their port buffers
+if {[info exists port_hold_pads]} {
+  source flow/common/pad_ports.tcl
+  pad_port_hold {*}$port_hold_pads
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Repair setup, then hold at both corners, and legalize. Hold keeps 10 ps in
 # hand, because flat timing across the hierarchy reads it a few ps worse.
 repair_design

@@ -113,7 +113,7 @@ if {$setup_misses + $hold_misses > 0 || $clock_step} {
   # Put pads back behind the ends that the routed wires leave under the hold
   # margin, since the trim judged the joined nets on estimated wires
   if {[info exists eco_trim_surplus]} {
-    for {set pass 1} {$pass <= 2} {incr pass} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
       extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
       global_route -start_incremental
       set placed [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]

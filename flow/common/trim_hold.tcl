@@ -34,7 +34,7 @@ proc trim_hold_padding {setup_scene setup_target hold_margin {ratio 1.5}} {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
       set name [get_full_name $pin]
-      if {[regexp {^(hold[0-9]+)/Y$} $name -> pad] && $previous_pin eq "$pad/A"} {
+      if {[regexp {^((?:port_)?hold[0-9]+)/Y$} $name -> pad] && $previous_pin eq "$pad/A"} {
         lappend pads [list $pad [expr {$arrival - $previous_arrival}]]
       }
       set previous_arrival $arrival
@@ -137,7 +137,7 @@ proc trim_hold_surplus {setup_scenes setup_target hold_margin {sizes {HB1xp67 HB
   set pad_count 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^hold[0-9]+$} $name]} {
+    if {![regexp {^(port_)?hold[0-9]+$} $name]} {
       continue
     }
     incr pad_count
@@ -348,6 +348,12 @@ proc trim_hold_restore {hold_margin {scenes {}}} {
   foreach name [lreverse [dict keys $::trim_hold_records]] {
     lassign [dict get $::trim_hold_records $name] master location orient status in_name out_name loads
     if {![llength [lmap load $loads {if {[dict exists $cone [lindex $load 0]]} {set load} else continue}]]} {
+      continue
+    }
+    # Keep only the loads that still stand, since a later removal that stays
+    # may have taken a pad among them
+    set loads [lmap load $loads {expr {[$block findInst [lindex $load 0]] ne "NULL" ? $load : [continue]}}]
+    if {![llength $loads]} {
       continue
     }
     set in_net [$block findNet $in_name]

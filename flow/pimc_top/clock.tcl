@@ -55,6 +55,15 @@ foreach inst $generator {
   set x [expr {$x + [microns [[$inst getMaster] getWidth]] + 0.5}]
 }
 
+# Put the path from the clock port to the forwarded clocks' ports on SLVT
+# cells, since the AXI4-Lite and stream budgets count from their edges
+foreach name {u_clock_gen.u_root_mux.u_mux u_clock_gen.u_half_gate.u_icg u_clock_gen.u_smp_gate.u_icg
+    u_clock_gen.u_half_out_gate.u_icg u_clock_gen.u_smp_out_gate.u_icg u_clock_gen.u_half_out_buffer
+    u_clock_gen.u_smp_out_buffer} {
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] _SL]]
+}
+
 # Split the root three ways, each through a buffer beside the mux: the
 # gates, the trunk and the top's clk_core registers. The divided clocks then
 # start near the root, so that the port budgets on them count from about the

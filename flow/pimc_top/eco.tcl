@@ -3,6 +3,14 @@ source flow/common/setup.tcl
 source flow/$level/setup.tcl
 
 read_db $results/5_2_route.odb
+
+# Free the input ports' hold pads, which the earlier stages kept from resizing,
+# so that the trim may take back the ones that setup needs
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match port_hold* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 set scene_corners {SS FF}
 source flow/common/corners.tcl
 set ::clock_tree_built 1
@@ -101,9 +109,10 @@ proc eco_clock_step {} {
 # Take back hold pads on paths under 5 ps of setup at SS where hold keeps 10 ps
 set eco_trim_hold {SS 5 10}
 
-# Take out hold pads that keep the 10 ps margin without them in every mode and
-# corner, where setup keeps 5 ps at SS
-set eco_trim_surplus {SS 5 10}
+# Take out hold pads that keep a 15 ps margin without them in every mode and
+# corner, where setup keeps 5 ps at SS. The final extraction reads some of the
+# rerouted nets up to 13 ps worse for hold than the ECO's own.
+set eco_trim_surplus {SS 5 15}
 
 # Keep the top's own SLVT share under the specification's 28%: swap cells with
 # over 60 ps of setup slack to LVT, 150 at a time, down to 27%

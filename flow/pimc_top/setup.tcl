@@ -32,8 +32,8 @@ set scan_exclude {u_clock_gen.*}
 # channel's clock report, to which the top's registers are matched behind the
 # trunk, and the arrival at the clock gates. The gates' enables come from the
 # phase counter, on the late tree beside them, and need about 85 ps of setup,
-# while the RX budgets want the divided clocks to start as near the port's
-# edge as that allows.
+# while the port budgets, which count from the forwarded clocks, want the
+# divided clocks to start as near the port's edge as that allows.
 set channel_clock_report [file dirname $channel_views]/reports/6_final_clocks.txt
 set report_file [open $channel_clock_report]
 set report_text [read $report_file]
@@ -42,7 +42,7 @@ if {![regexp {SS\s+clk_core\s+mean arrival\s+([0-9.]+) ps} $report_text -> chann
   error "no SS clk_core mean arrival in $channel_clock_report"
 }
 puts "Channel clk_core insertion at SS: $channel_insertion ps"
-set gate_insertion 120.0
+set gate_insertion 100.0
 
 # The AXI4-Lite port registers' arrival at SS on the placement estimate,
 # early enough that their outputs leave within the port budget, and late
@@ -51,6 +51,13 @@ set gate_insertion 120.0
 # keeps that mean low and the skew between the levels small.
 set port_insertion 485.0
 set register_lead 55.0
+
+# The AXI4-Lite inputs need pads for shift-mode hold into registers that their
+# valid and ready inputs also reach through deep logic, and the functional
+# budget on clk_half_out leaves too little setup for pads behind the join.
+# Pad them at the port for hold at FF with a 10 ps margin, each delay cell
+# taken as 27 ps, as far as setup at SS keeps 20 ps, each cell taken as 68 ps.
+set port_hold_pads {FF 10 27 SS 20 68 s_axil_*}
 
 # Planned insertion from the clock port to each channel's clock pin: the port
 # to the root mux and the root to the pins over the trunk
