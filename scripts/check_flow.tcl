@@ -13,7 +13,7 @@ if {[info exists ::env(CHECK_PENDING)]} {
 }
 set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 set prefix [string map {pimc_ {}} $level]
-puts "Checking $database of $level with $sdc at the $corner corner"
+puts "Checking $database of $level with $sdc"
 
 set passed 0
 set failed 0
@@ -40,10 +40,34 @@ proc some {items} {
 read_db $database
 set block [ord::get_db_block]
 
+# A routed level is timed at both corners with its built clock tree
+if {$routed} {
+  set scene_corners {SS FF}
+  source flow/common/corners.tcl
+  set ::clock_tree_built 1
+
+  # Build the timing graph first, so that the libraries' own warnings on the
+  # corner scenes come before the constraints are read and counted
+  tee -quiet -variable library_messages {report_checks -unconstrained -group_path_count 1}
+  foreach line [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $library_messages] {
+    puts "  note: $line"
+  }
+}
+
 # Read the constraints, counting every message they raise
 set sdc_messages ""
 set read_failed [catch {tee -variable sdc_messages [list read_sdc $sdc]} read_error]
 set sdc_warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $sdc_messages]
+
+# The timer warns that a block's timing model cannot tell that pins on one net
+# switch together, where an exception names them all: the broadcast reaches
+# several of the channels' basis pins on shared nets. Sign-off reads the layout
+# flat, without the model, so the warning is noted and not counted.
+set model_notes [lsearch -all -inline -regexp $sdc_warnings {^\[WARNING STA-3792\] .* u_ch[0-3]/basis_}]
+set sdc_warnings [lsearch -all -inline -not -regexp $sdc_warnings {^\[WARNING STA-3792\] .* u_ch[0-3]/basis_}]
+foreach line $model_notes {
+  puts "  note: $line"
+}
 if {$read_failed} {
   lappend sdc_warnings $read_error
 }
@@ -60,7 +84,9 @@ if {!$routed && [llength [info procs place_clock_latency]]} {
 }
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 # Find unconstrained endpoints. A forwarded clock's output port carries a
 # clock and no data, so it is left out.
@@ -206,7 +232,57 @@ if {$routed} {
   } else {
     check "router rules" 0 "unread report: [string trim $drc_messages]"
   }
-  puts "note: slack of the routed level is judged at sign-off, on extracted wires"
+
+  # Time the routed level on the flow's extracted wires, setup and hold at each corner
+  # by capturing clock, each against the open items
+  set_propagated_clock [all_clocks]
+  set spef $results/6_final.spef
+  if {[info exists ::env(CHECK_SPEF)]} {
+    set spef $::env(CHECK_SPEF)
+  }
+  set spef_read [expr {[file exists $spef] && ![catch {read_spef $spef} spef_error]}]
+  check parasitics $spef_read [expr {$spef_read ? "read [file tail $spef]" : "no extracted wires in $spef"}]
+  if {$spef_read} {
+    set listed_keys [lsearch -all -inline -glob [dict keys $pending] ${prefix}_route_*]
+    set judged {}
+    foreach scene $scene_corners {
+      foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach {check delay} {setup max hold min} {
+          set paths [find_timing_paths -path_group $name -path_delay $delay -scenes $scene]
+          if {[llength $paths] == 0} {
+            continue
+          }
+          set slack [get_property [lindex $paths 0] slack]
+          set key ${prefix}_route_${check}_${scene}_$name
+          lappend judged $key
+          set figure [format %.1f $slack]
+          if {$slack >= 0} {
+            if {$key in $listed_keys} {
+              check "$check $scene $name" 0 "worst slack $figure ps meets, so remove $key from $pending_file"
+            } else {
+              check "$check $scene $name" 1 "worst slack $figure ps"
+            }
+          } elseif {$key in $listed_keys} {
+            set listed [lindex [dict get $pending $key] 0]
+            if {[string is double -strict $listed] && $slack < $listed - 0.5} {
+              check "$check $scene $name" 0 "worst slack $figure ps, worse than the $listed ps that $pending_file lists under $key"
+            } else {
+              puts "OPEN $check $scene $name: worst slack $figure ps, listed as $key [dict get $pending $key]"
+            }
+          } else {
+            check "$check $scene $name" 0 "worst slack $figure ps, and $pending_file has no $key"
+          }
+        }
+      }
+    }
+    check "timed paths" [expr {[llength $judged] > 0}] "[llength $judged] scene, clock and check groups timed"
+    foreach key $listed_keys {
+      if {$key ni $judged} {
+        check "open item $key" 0 "$pending_file lists $key, but no timed path matches it"
+      }
+    }
+  }
 } else {
   # Find the worst setup slack by capturing clock, over every path group, recovery and gating checks included
   set worst {}
