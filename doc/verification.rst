@@ -228,3 +228,43 @@ cells to SLVT gave 85.21% in the channel. Cutting the input of the buffer
 that drives the channel's ``rx_in_tready`` left that output unknown in 1,118
 samples, and tying the channel's ``div_sync`` input low kept every channel's
 dividers stopped after reset.
+
+Fault regression benches
+------------------------
+
+Two benches in ``tb/`` stand beside the locked testbench ``pimc_tb``, with runs that fail on release
+1.2's RTL and pass on the current one. They compute their expected values
+from the specification's formulas, so they have no case files.
+
+=========================  ===============================================================
+Run                        What it checks
+=========================  ===============================================================
+``fault_channel_tb``,      at ``LANES`` = 48, every read-back word of two counted windows
+``+test=sums``             against its own sum (also run at 26 lanes)
+``+test=track``            at 48 lanes, ``mu`` = 3 and base lags 0: words 192 to 215 and
+                           the corrected samples after one tracked window (also at 26)
+``+test=lag_switch``       at 48 lanes, base lag changes up and down, at a ``clk_smp``
+                           edge and mid-slot: every corrected sample fits the old or the
+                           new lag, and tap ``k`` switches ``k`` samples after tap 0 at the
+                           sample that the specification's Canceller section gives
+``+test=sums_wait``        at 48 lanes, a read of word 0 taken 1 to 4 slots after a
+                           counted window's end returns the sum with the window, and
+                           ``status`` bit 2 stays set from the window's end
+``fault_top_tb``,          ``LAGS_LO`` changes on all four channels, timed from the
+``+test=lag_switch``       write's ``s_axil_bvalid``
+``+test=sums_wait``        a ``SUMS`` read of word 89 taken 1 to 4 slots after a window's
+                           end, and ``CH_STAT0``
+``+test=diag_skip``        after a refinement that ends with ``diag_skip`` set, no
+                           ``STATUS`` read shows bit 1 with bit 3 (``+first_read=1`` and
+                           ``2`` start the reads at different edges)
+``+test=scan_shift``       400 shift cycles entered at each divider phase, then a reset:
+                           no assertion fires and the corrected samples follow RX
+=========================  ===============================================================
+
+``make fault-bench`` runs all eleven in the simulator of the project's own
+simulations, and ``make ci`` runs it as a step. ``make fault-bench-before``
+runs them on the RTL of release 1.2 (commit 2c35d2b) and passes only if
+every fault run fails there and the two 26-lane read-back runs pass. The top's
+runs are also an extra bench of the top's sign-off configuration, where
+coverage and mutants count them. The channel's runs set ``LANES``, which no
+bench of sign-off may, so they stand in ``make fault-bench`` only.
