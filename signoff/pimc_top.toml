@@ -6,6 +6,20 @@ synth = "build/pimc_top/1_synth.v"
 def = "build/pimc_top/6_final.def"
 gds = "build/pimc_top/6_final.gds"
 
+# Forwarded clocks, on which the stream and AXI4-Lite budgets count: the
+# divided clocks' limits, at the output ports
+[[timing.clock]]
+name = "clk_half_out"
+modes = ["func"]
+period_ns = 1.4184
+uncertainty_ns = [0.008, 0.043]
+
+[[timing.clock]]
+name = "clk_smp_out"
+modes = ["func"]
+period_ns = 2.8368
+uncertainty_ns = [0.008, 0.085]
+
 # Fault regression runs of the top beside the locked testbench. The channel's
 # runs at 48 lanes stand in make fault-bench, because a bench of sign-off
 # tests the design at its own parameters.
