@@ -103,27 +103,33 @@ Channel port budgets
 
 The RX ports of the top reach the channel pins through port buffers only, so
 the channel takes the top's budgets moved to its pin. The top's RX budgets
-count from the ``clk_smp_out`` port, where the forwarded edge leaves 200 to
-236 ps after the ``clk_core`` port at SS and 116 to 135 ps at FF. An input
-then passes a port buffer of up to 50 ps at SS, and the trunk delivers the
-channel's clock to its pin 210 to 244 ps after the ``clk_core`` port at SS
-and 137 to 159 ps at FF. The channel's delays are set on its own ``clk_smp``,
-whose generated clock the timer starts at the channel's gate, 176 to 201 ps
-after the pin at SS and 103 to 118 ps at FF, so that gate's delay is taken
-off as well. Each bound takes the figures, at the corner where it binds, that
-ask the most of the channel, and is rounded to ask more. The flow's reports
-of the routed top gave these figures. These budgets are pin timing as at the
-top.
+count from the ``clk_smp_out`` port. An input then passes a port buffer of up
+to 50 ps at SS, and the trunk delivers the channel's clock to its pin. The
+channel's delays are set on its own ``clk_smp``, whose generated clock the
+timer starts at the channel's gate, so that gate's delay is taken off as
+well. Each bound takes the figures, at the corner where it binds, that ask
+the most of the channel. These budgets are pin timing as at the top.
 
-==================  ========  ===========  ===========================  ==============
-Ports               Bound     Top budget   Port clock, buffer, trunk,   Channel budget
-                              (ps)         channel gate (ps)            (ps)
-==================  ========  ===========  ===========================  ==============
-``rx_in_tdata``,    max       1844         +236, +50, -210, -201 (SS)   1750
-``rx_in_tvalid``    min       150          +116, +0, -159, -103 (FF)    0
-``rx_in_tready``,   max       1844         -200, +50, +244, +176 (SS)   2120
-``rx_out_*``        min       0            -135, +0, +137, +118 (FF)    110
-==================  ========  ===========  ===========================  ==============
+The budgets were derived from the flow's reports of the layout before the
+current one. The current layout's figures are these, from the flow's final
+reports of both levels:
+
+==================  ========  ===========  ===========================  =========  =========
+Ports               Bound     Top budget   Port clock, buffer, trunk,   Asked      Channel
+                              (ps)         channel gate (ps)            (ps)       budget (ps)
+==================  ========  ===========  ===========================  =========  =========
+``rx_in_tdata``,    max       1844         +236, +50, -206, -214 (SS)   1710       1750
+``rx_in_tvalid``    min       150          +115, +0, -159, -111 (FF)    -5         0
+``rx_in_tready``,   max       1844         -198, +50, +244, +187 (SS)   2127       2120
+``rx_out_*``        min       0            -135, +0, +134, +127 (FF)    126        110
+==================  ========  ===========  ===========================  =========  =========
+
+Two bounds ask slightly more than the budgets give: the input minimum by
+5 ps and the output maximum by 7 ps. The channel's shift budget already asks
+its RX inputs for a minimum of -150 ps, and flat timing across the hierarchy
+times the top's own budgets from its ports through both levels' wires, so
+that check, and not the channel's budget, judges these two bounds (see
+*Geocronite-PIMC verification*, Flat timing).
 
 The channel pads its RX input hold for the whole hierarchy's insertion, which
 the minimum of 0 ps asks for.

@@ -87,7 +87,7 @@ second clock gate and a buffer at the north edge centre. Their phase:
 * Each ``clk_smp_out`` rising edge begins a sample slot.
 * Each rising edge leaves the port later than the ``clk_core`` edge that
   makes it, by the block's forwarding delay, which the flow's reports of the
-  routed top give as 200 to 236 ps at SS and 116 to 135 ps at FF for both
+  routed top give as 198 to 236 ps at SS and 115 to 135 ps at FF for both
   forwarded clocks, into a load of 4 fF.
 
 You time every AXI4-Lite port against ``clk_half_out`` and every stream port

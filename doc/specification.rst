@@ -336,19 +336,19 @@ Release 1.2 adds the gates of the macros and of the correlator's shadow
 registers to cut the power of the macros' clock pins and of the shadow
 chains (*Power recovery plan, release 1.2*):
 
-===================================  ==============  ==================================================
-Gated registers or pins              Clock           Open on
-===================================  ==============  ==================================================
-accumulator register files, ``rclk`` ``clk_half``    that macro's read enable
-accumulator register files, ``wclk`` ``clk_half``    the write enable
-correlator shadow registers, one     ``clk_half``    a window's load, the 35 shifts after it, and
-gate per group of four lanes                         during and for 36 edges after ``clk_half``'s reset
-SRAMs of the top, ``clk``            ``clk_half``    the SRAM's chip enable
-coefficients in force (canceller)    ``clk_core``    a slot edge at which a switch loads them
-a word of the shadow or pending     ``clk_half``    a write to that word
+======================================  ==============  ==================================================
+Gated registers or pins                 Clock           Open on
+======================================  ==============  ==================================================
+accumulator register files, ``rclk``    ``clk_half``    that macro's read enable
+accumulator register files, ``wclk``    ``clk_half``    the write enable
+correlator shadow registers, one        ``clk_half``    a window's load, the 35 shifts after it, and
+gate per group of four lanes                            during and for 36 edges after ``clk_half``'s reset
+SRAMs of the top, ``clk``               ``clk_half``    the SRAM's chip enable
+coefficients in force (canceller)       ``clk_core``    a slot edge at which a switch loads them
+a word of the shadow or pending         ``clk_half``    a write to that word
 coefficient set
-basis, sign and residual captures    ``clk_core``    one core edge of each slot
-===================================  ==============  ==================================================
+basis, sign and residual captures       ``clk_core``    one core edge of each slot
+======================================  ==============  ==================================================
 
 A macro sees the same enabled edges as without its gate, so its behaviour is
 unchanged. The correlator's shadow chains settle to their head constants 35

@@ -161,48 +161,49 @@ first core edge after that, all ten divided clocks must fire together.
 Last results
 ------------
 
-These runs are those of release 1.2: ``make own-checks``,
-``scan-sim-channel`` and ``scan-sim-top`` in a clean clone of commit
-``5db415c`` built with ``build/`` empty, beside both levels' sign-off. The
-layouts are those of commit ``b4bfe10``, equal byte for byte to the
-working build's. ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
-of commit ``2c35d2b``, which keeps that layout, ran the same checks again
-with the same figures to the last digit printed (``runs/release_1_2.rst``).
-Release 1.0's runs are in ``runs/release_1_0.rst``.
+These runs are those of commit 181820a, whose layout commit 30195b6 made.
+Release 1.2's runs, on the layout of commit b4bfe10, are in
+``runs/release_1_2.rst``. Release 1.0's runs are in ``runs/release_1_0.rst``.
 
 =====================  ========================================================  ========================
 Check                  Figures                                                   Result
 =====================  ========================================================  ========================
-Clock tree, channel    SS: skew 14.5 to -13.9 ps over 215,433 pairs; insertion   pass
-                       ``clk_core`` 330.6 to 342.3 ps, ``clk_half`` 330.9 to
-                       349.7 ps, ``clk_smp`` 327.2 to 336.1 ps. FF: skew 10.9
-                       to -9.3 ps; insertion at most 205.0 and 206.0 ps
-Clock tree, top        SS: channel pairs 14.5 to -13.9 ps, top to channel 80.3   pass
-                       to -76.2 ps over 8,676 pairs; insertion through the
-                       hierarchy at most 589.9 ps (``clk_core``) and 597.2 ps
-                       (divided), channel registers at most 345.9 ps from their
-                       pin, AXI4-Lite port registers 464.7 to 474.0 ps. FF: top
-                       to channel 72.9 to -71.6 ps
+Clock tree, channel    SS: skew 19.2 to -18.5 ps over 208,527 pairs; insertion   pass
+                       ``clk_core`` 344.2 to 365.9 ps, ``clk_half`` 349.3 to
+                       367.6 ps, ``clk_smp`` 348.1 to 355.6 ps. FF: skew 11.6
+                       to -13.1 ps; insertion at most 215.2 and 213.0 ps
+Clock tree, top        SS: channel pairs 19.2 to -18.5 ps, top to channel 83.0   pass
+                       to -78.2 ps over 8,488 pairs; insertion through the
+                       hierarchy at most 589.2 ps (``clk_core``) and 590.8 ps
+                       (divided), channel registers at most 363.7 ps from their
+                       pin, AXI4-Lite port registers 466.1 to 479.4 ps. FF: top
+                       to channel 63.4 to -61.8 ps
 Flat timing            every interface and path group meets in both modes at     pass
-                       SS and FF; hold at FF +10.1 ps at the least
-Outline                channel utilization 61.88% at the floorplan and 68.53%    pass
+                       SS and FF; hold at FF +10.4 ps at the least; RX inputs
+                       +74.8 ps of setup at SS and +54.1 ps of shift hold at FF
+Outline                channel utilization 61.73% at the floorplan and 68.63%    pass
                        routed, outline 1.397; plain channels 10.368 um
-SLVT share             channel 19.90%, top 21.89%, whole block 20.15%            pass
+SLVT share             channel 20.08%, top 23.74%, whole block 20.55%            pass
 Scan shift simulation  all 8 channel chains and all 40 chains of the top         pass
 Reset simulation       13 control outputs known on the RTL, on the top's RTL     pass
                        with the channel's netlist, and on both final netlists
 Divider simulation     five divider pairs in phase after reset and after scan    pass
                        exit, on the same three views
-Shadow gate            the design's chain heads equal free-running ones at all   pass
-simulation             6,126 compared core edges (17 windows with a load); the
-                       stuck-bit copy differs at 4,434
+Shadow gate            the design's chain heads equal free-running ones at       pass
+simulation             every compared core edge; the stuck-bit copy differs at
+                       4,434
+Fault regression       11 of 11 runs pass; on release 1.2's RTL all 9 fault       pass
+benches                runs fail and both controls pass
 =====================  ========================================================  ========================
+
+They come from ``make own-checks scan-sim-channel scan-sim-top`` and
+``make fault-bench-before`` in the working tree of that commit.
 
 The shadow gate simulation was added after release 1.2 and needs only the
 RTL; its figures are from ``make shadow-gate-sim`` in the working tree of
 the commit that added it, whose RTL is release 1.2's.
 
-The AXI4-Lite port registers' latest clock, 474.0 ps, is 4 ps later than
+The AXI4-Lite port registers' latest clock, 479.4 ps, is 9.4 ps later than
 the plan's 470 ps; the check's limit is the 765 ps of the hierarchy, and
 sign-off's setup on the ``s_axil_*`` outputs judges what the later clock
 costs.

@@ -33,3 +33,12 @@ signoff_top_eco,pimc_top,signoff,8.6,0.0,12.4,0,0,,37c57c0 release 1.1 with --re
 power_1_2_channel,pimc_channel,signoff,2.4,0.0,11.1,0,0,15311,5c9453a clean clone with --release (layout of b4bfe10)
 release_1_2_channel,pimc_channel,signoff,2.4,0.0,11.1,0,0,15311,2c35d2b clean clone with make signoff --release
 release_1_2_top,pimc_top,signoff,15.9,0.0,4.0,0,0,,2c35d2b clean clone with make signoff --release
+forwarded_budgets_a_channel,pimc_channel,6_final,0.3,0.0,-105.4,0,0,,working tree before 30195b6: before the channel gate was taken off the RX budgets
+forwarded_budgets_a_top,pimc_top,5_1_grt,-302.2,-7218.7,,,,,working tree before 30195b6: budgets on the forwarded clocks only
+forwarded_budgets_b_top,pimc_top,5_1_grt,-185.5,-1747.5,,,,,working tree before 30195b6: AXI4-Lite inputs padded at their ports
+forwarded_budgets_c_top,pimc_top,6_final,6.2,0.0,-3.3,0,0,,working tree before 30195b6: port pads within setup and SLVT forwarded path
+forwarded_budgets_e_top,pimc_top,6_final,-2.8,-7.1,13.0,0,0,,working tree before 30195b6: before the port pads were opened to the trim
+mends_after_1_2_channel,pimc_channel,6_final,13.2,0.0,9.9,0,0,15333,a195c12 (layout of 30195b6)
+mends_after_1_2_top,pimc_top,6_final,12.9,0.0,7.8,0,0,107254,a195c12 (layout of 30195b6)
+mends_after_1_2_channel_signoff,pimc_channel,signoff,16.9,0.0,9.1,0,0,14550,181820a make signoff with --record
+mends_after_1_2_top_signoff,pimc_top,signoff,22.3,0.0,4.0,0,0,,181820a signoff run --record
