@@ -276,13 +276,16 @@ clear by command and a window's dump                    a clear after a window's
                                                         dump drops that window's sums; a clear during a dump
                                                         waits for it and then clears everything
                                                         (*Geocronite-PIMC specification*, Correlation windows)
-coefficient load and the coefficient update             the load wins: the window open at the switch and a
-                                                        pending update are dropped (*Geocronite-PIMC
+coefficient load and the coefficient update             the load wins: the window that holds the first RX
+                                                        sample corrected with the new set, and a pending
+                                                        update, are dropped (*Geocronite-PIMC
                                                         specification*, Coefficient load)
 ``CTRL`` write of ``corr_en`` or ``track_en``           a window is counted, or used for an update, only if
 during a window                                         the bit is set at the edges that end its first and
-                                                        its last slot, so setting it acts from the next
-                                                        window and clearing it drops the window in progress;
+                                                        its last slot, so setting it after the end of a
+                                                        window's first slot acts from the next window, and
+                                                        clearing it before the end of its last slot drops
+                                                        that window;
                                                         the step shift ``mu`` is taken at the end of each
                                                         window
 ``LAGS`` or ``CTRL.sweeps`` write during a refinement   the running refinement keeps the values it took at

@@ -146,8 +146,9 @@ reset in which ``rx_in_tready`` is high. Window ``w`` covers slots ``64w`` to
 ``64w + 63``. A window is counted only if ``corr_en`` was set in its first
 slot and is still set at its end. The channel samples ``corr_en`` and
 ``track_en`` at the ``clk_smp`` edges that end a window's first and its last
-slot, so setting ``corr_en`` acts from the next window and clearing it drops
-the window in progress.
+slot, so setting ``corr_en`` after the end of a window's first slot acts from
+the next window, and clearing it before the end of its last slot drops that
+window.
 
 For every term ``t`` and lag index ``j`` the window's partial sum is
 
