@@ -227,8 +227,9 @@ Findings
        update meet on one coefficient.
      - Medium
      - Loads go to a shadow set, which is switched in all at once at a slot
-       boundary. A window that spans the switch is not used for an update,
-       so the load wins (specification, Coefficient load).
+       boundary. The window that holds the first RX sample corrected with
+       the new set is not used for an update, so the load wins
+       (specification, Coefficient load).
      - Testbench load-during-tracking run that loads in mid-window and
        checks every tap and the residual against the reference model.
      - Run: bench ``load_track`` passes.

@@ -184,9 +184,9 @@ where ``mu`` is the step shift (0 to 15, and ``rnd(x, 0) = x``) as the
 channel samples it at the end of window ``w``. The new
 coefficients are in force from sample ``64w + 112`` on, all 24 at once. A
 window is used only if ``track_en`` was set in its first slot and at its end,
-and no coefficient load was switched in during it. Any saturation of a
-coefficient sets the channel's sticky coefficient-saturation flag, which the
-clear command also clears.
+and it does not hold the first RX sample corrected with a newly loaded set
+(Coefficient load). Any saturation of a coefficient sets the channel's sticky
+coefficient-saturation flag, which the clear command also clears.
 
 Coefficient load
 ----------------
